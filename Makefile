@@ -52,7 +52,7 @@ endef
 
 FLOW_TCL = $(wildcard flow/*.tcl)
 PLACE_TCL = $(wildcard flow/scan_stitch.tcl flow/place*.tcl)
-CTS_TCL = flow/post_cts.tcl $(wildcard flow/cts*.tcl)
+CTS_TCL = flow/post_cts.tcl flow/scan_order.tcl $(wildcard flow/cts*.tcl)
 ROUTE_TCL = $(wildcard flow/route*.tcl flow/grt*.tcl flow/antenna*.tcl)
 FINAL_TCL = $(wildcard flow/final*.tcl flow/layer_rc.tcl)
 FLOORPLAN_TCL = $(filter-out $(PLACE_TCL) $(CTS_TCL) $(ROUTE_TCL) $(FINAL_TCL),$(FLOW_TCL))
@@ -220,7 +220,7 @@ xcheck-final: $(STAMPS)/final.done
 	XCHECK_DIR=$(WORK)/xcheck scripts/xcheck.sh $(RESULTS)/6_final.v
 
 scan-shift: $(STAMPS)/final.done
-	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb --work $(WORK)/scan_shift
+	python3 scripts/scan_shift.py $(RESULTS)/6_final.odb $(RESULTS)/scan_chains_cts.tsv --work $(WORK)/scan_shift
 
 scan-shift-test: $(STAMPS)/place-global.done
 	python3 scripts/scan_shift.py $(RESULTS)/3_3_place_gp.odb --self-test --work $(WORK)/scan_shift

@@ -58,7 +58,12 @@ export REMOVE_ABC_BUFFERS = 1
 # mean clock arrival.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 5 ps after the tree and at global route. At 20 ps nearly
+# every scan hop between branches of the tree took a hold buffer (19,574
+# endpoints in the first tree run); flow/scan_order.tcl now keeps most hops
+# inside one leaf net, and 5 ps covers the change from placement to routed
+# parasitics that run c4 showed on the rest.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 10
 
 # CLOCK TREE

@@ -8,6 +8,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# HOLD MARGIN
-# The same 5 ps as after the tree, for the reason given there.
-set ::env(HOLD_SLACK_MARGIN) 5

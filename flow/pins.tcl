@@ -23,9 +23,28 @@ proc bytes {data be high_byte low_byte} {
   return $names
 }
 
+# Nearest track of a layer to a coordinate in microns, along x or y. The router reaches a pin only from
+# its layer's tracks, and a pin off them costs pin access for the block and for the NIC's router.
+proc on_track {layer axis value} {
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$grid eq "NULL"} {
+    utl::error FLW 924 "no track grid on $layer"
+  }
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set k [expr {round(($value * $dbu - $origin) / double($step))}]
+  set k [expr {max(0, min($count - 1, $k))}]
+  return [expr {($origin + $k * $step) / double($dbu)}]
+}
+
 # Pins at a fixed pitch along one face of the die, named by the side it faces. Pins on a west or east
 # face run down from the start, those on a south or north face run east from it. Each pin lies wholly
-# inside the die.
+# inside the die, centred on the nearest track of its layer.
 proc place_along {names layer side coordinate start pitch} {
   set length 0.2
   set half [expr {$length / 2}]
@@ -35,11 +54,16 @@ proc place_along {names layer side coordinate start pitch} {
     if {[get_ports -quiet $name] eq ""} {
       utl::error FLW 920 "no port $name"
     }
+    if {$side in {west east}} {
+      set centre [on_track $layer y $position]
+    } else {
+      set centre [on_track $layer x $position]
+    }
     switch $side {
-      west  { set location [list [expr {$coordinate + $half}] $position] }
-      east  { set location [list [expr {$coordinate - $half}] $position] }
-      south { set location [list $position [expr {$coordinate + $half}]] }
-      north { set location [list $position [expr {$coordinate - $half}]] }
+      west  { set location [list [expr {$coordinate + $half}] $centre] }
+      east  { set location [list [expr {$coordinate - $half}] $centre] }
+      south { set location [list $centre [expr {$coordinate + $half}]] }
+      north { set location [list $centre [expr {$coordinate - $half}]] }
     }
     if {$side in {west east}} {
       place_pin -pin_name $name -layer $layer -location $location -pin_size [list $length $width]

@@ -16,12 +16,14 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# SCAN ORDER
+# The chains move onto the tree's branches before hold is repaired.
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
+estimate_parasitics -placement
+
 # REPAIR
-# Hold is repaired to 5 ps here and at global route, not to the flow's 20 ps.
-# Scan hops between branches of the tree miss by the branches' skew, and at
-# 20 ps nearly every one of them took a hold buffer (19,574 endpoints). Even at
-# 5 ps they need more than the default 20% of the instances in hold buffers.
-set ::env(HOLD_SLACK_MARGIN) 5
+# HOLD_SLACK_MARGIN comes from flow/config.mk. Hold buffers may take more than
+# the default 20% of the instances.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
