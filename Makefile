@@ -16,8 +16,8 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 VERILOG_FILES ?= $(RTL_FILES)
 
 .NOTPARALLEL:
-.PHONY: all synth floorplan place place-global cts route final gds cell-list cell-list-test \
-	cell-list-synth cell-list-final check-placed check-placed-test check-floorplan check-floorplan-test xcheck xcheck-test xcheck-synth xcheck-final scan-shift scan-shift-test picture paths views model signoff ci clean FORCE
+.PHONY: all synth floorplan place place-global cts route eco final gds cell-list cell-list-test \
+	cell-list-synth cell-list-final check-placed check-placed-test check-floorplan check-floorplan-test xcheck xcheck-test xcheck-synth xcheck-final mutant-proof mutant-proof-test scan-shift scan-shift-test picture paths views model signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -54,8 +54,9 @@ FLOW_TCL = $(wildcard flow/*.tcl)
 PLACE_TCL = $(wildcard flow/scan_stitch.tcl flow/place*.tcl)
 CTS_TCL = flow/post_cts.tcl flow/scan_order.tcl $(wildcard flow/cts*.tcl)
 ROUTE_TCL = $(wildcard flow/route*.tcl flow/grt*.tcl flow/antenna*.tcl)
+ECO_TCL = flow/eco.tcl flow/layer_rc.tcl
 FINAL_TCL = $(wildcard flow/final*.tcl flow/layer_rc.tcl)
-FLOORPLAN_TCL = $(filter-out $(PLACE_TCL) $(CTS_TCL) $(ROUTE_TCL) $(FINAL_TCL),$(FLOW_TCL))
+FLOORPLAN_TCL = $(filter-out $(PLACE_TCL) $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(FINAL_TCL),$(FLOW_TCL))
 # The views' SDC is read by no stage, so it stays out of the stage hashes.
 CONSTRAINTS = $(filter-out flow/constraints/views.sdc,$(wildcard flow/constraints/*.sdc))
 SETTINGS = flow/config.mk $(wildcard flow/floorplan.mk) $(CONSTRAINTS) $(DONT_USE)
@@ -136,8 +137,24 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 
 route: $(STAMPS)/route.done
 
+# ECO
+# Hold and setup misses left on the extracted routed database are repaired
+# there, and only the touched nets are routed again. The stage reads the
+# router's filled database and writes 5_route.odb, which the final stage reads.
+$(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	rm -f $(REPORTS)/eco.txt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(REPORTS)/eco.txt
+	cat $(REPORTS)/eco.txt
+	grep -q "^ECO DONE" $(REPORTS)/eco.txt
+	touch $@
+
+eco: $(STAMPS)/eco.done
+
 # FINAL AND GDS
-$(STAMPS)/final.hash: $(STAMPS)/route.done FORCE
+$(STAMPS)/final.hash: $(STAMPS)/eco.done FORCE
 	$(call hash_inputs,final,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(FINAL_TCL))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
@@ -224,6 +241,16 @@ scan-shift: $(STAMPS)/final.done
 
 scan-shift-test: $(STAMPS)/place-global.done
 	python3 scripts/scan_shift.py $(RESULTS)/3_3_place_gp.odb --self-test --work $(WORK)/scan_shift
+
+# MUTANT PROOF
+# '!s3_completion' stuck at 1 in the message-end update survives the bench, because the end line it
+# writes is never read. mutant-proof proves that, and mutant-proof-test sees the proof fail on another
+# mutation of the same expression.
+mutant-proof:
+	PROOF_DIR=$(WORK)/proof tests/domain_state_proof.sh
+
+mutant-proof-test:
+	PROOF_DIR=$(WORK)/proof tests/domain_state_proof.sh --self-test
 
 # WORST PATHS
 # make paths PATHS_DB=3_3_place_gp.odb writes the worst paths of that database to the reports folder.

@@ -2842,6 +2842,7 @@ module coniston_tb;
       longint    start;
       bit [31:0] value;
       bit        aborted;
+      bit [11:0] ends [];
       program_standard_classes();
       generate_traffic(300, 15, 8, 40, 4);
       wait_quiet();
@@ -2857,6 +2858,41 @@ module coniston_tb;
       core_reset(0.3, 4, 0.5);
       count_ready(bypass);
       wait_cycles(10);
+
+      // reset pulse across a falling edge
+      // Every flop loads on the rising clk edge and resets synchronously, so with scan_mode a pulse on rst_n
+      // that spans only a falling edge must change nothing. A flop or clock gate on the falling edge would
+      // load or reset there. Every domain holds a message end across the pulse, checked by traffic once
+      // scan_mode is low again.
+      phase("core reset pulse across a falling edge with scan_mode");
+      scan_mode = 0;
+      wait_cycles(4);
+      core_reset(0.3, 4, 0.5);
+      wait_cycles(10);
+      program_standard_classes();
+      ends = new[domains];
+      for (int d = 0; d < domains; d++) begin
+        ends[d] = 12'(random32());
+        send_write(d, CLASS_NEAR0, {data_base[45:24], 12'(d), ends[d]}, 1);
+      end
+      wait_quiet();
+      scan_mode = 1;
+      wait_cycles(4);
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n_request = 0;
+      #(0.4 * period_ns);
+      rst_n_request = 1;
+      wait_cycles(4);
+      scan_mode = 0;
+      wait_cycles(4);
+      for (int d = 0; d < domains; d++) begin
+        send_write(d, CLASS_NEAR0, {data_base[45:25], 1'b1, 12'(d), ends[d]});
+        send_write(d, CLASS_NEAR0, {data_base[45:24], 12'(d), 12'(ends[d] + 12'd1)});
+        send_cqe(d, CLASS_NEAR0, 1);
+      end
+      wait_quiet();
+      check_status("after a reset pulse across a falling edge");
 
       // register reset release seen at csr_ack
       for (int mode = 0; mode < 2; mode++) begin
