@@ -335,6 +335,8 @@ ci:
 		--out $(WORK)/signoff-early -j $(NUM_CORES); \
 	step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
 	step check-floorplan-test $(MAKE) --no-print-directory check-floorplan-test; \
+	step mutant-proof $(MAKE) --no-print-directory mutant-proof; \
+	step mutant-proof-test $(MAKE) --no-print-directory mutant-proof-test; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

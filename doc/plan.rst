@@ -691,7 +691,10 @@ named after its plusarg and selected by ``+test=``.
    * - ``test=scan``
      - The reset bypass. ``rx_ready`` must rise exactly two clocks earlier after a core reset with
        ``scan_mode`` = 1, and ``csr_ack`` at least one register clock earlier after a register reset.
-       Traffic runs after a functional reset.
+       Traffic runs after a functional reset. Then, with ``scan_mode`` = 1, ``rst_n`` is pulsed low
+       across a falling clock edge and no rising one, and every domain's message end is checked by
+       traffic against the reference model. A clock gate clocked on the wrong phase loses its domain's
+       state there.
 
 The specification's goals bound the two figures that the workload prints: ``bench_rx_gbps`` at least
 54.0 and ``bench_rx_to_host_cycles`` at most 6.
@@ -728,6 +731,10 @@ cannot run fails:
 - ``check-floorplan``, which holds the placed block and the flow's settings to utilization, keep-outs,
   pin sides and layers, macro orientation, strap spacing, scan chains and routing layers, and
   ``check-floorplan-test``, which must fail on a misplaced pin and a mirrored macro
+- ``mutant-proof``, three yosys and SBY proofs at ``DOMAINS`` = 128 that the message-end update with
+  ``!s3_completion`` held at 1 changes no output and no value that the classifier reads, and
+  ``mutant-proof-test``, in which each of the three must fail on a changed design. They stand in for
+  the one mutant that the bench cannot catch, because it writes only an end line whose valid bit is 0.
 
 Sign-off
 --------
