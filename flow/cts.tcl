@@ -22,8 +22,27 @@ puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 # A domain's 34 state flops lie in its bit columns across the whole array, and
 # its gate sat with the other 127 at the write decoder. Their 128 gated trees
 # crossed there at ten times the routing capacity and arrived up to 138 ps
-# apart at FF. Each gate that drives flops spread wider than a leaf is cloned,
-# one copy beside each group of up to 24 of its flops.
+# apart at FF. Each gate is therefore cloned, one copy beside each group of
+# its flops, and the groups are cut in halves along their longer side until
+# each holds at most 24 flops within 40 um. Groups of a fixed count, placed at
+# their centroids, left the copies of all 128 domain gates near the middle of
+# the array, where their trees again overflowed global routing by 190 tracks.
+# Within 25 um the 3,213 copies and their hold buffers filled the device queue
+# until detailed placement failed.
+proc split_sinks {sinks size span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+    return [list $sinks]
+  }
+  set ordered [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $ordered] / 2}]
+  concat [split_sinks [lrange $ordered 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $ordered $half end] $size $span]
+}
+
 set block [ord::get_db_block]
 set leaf_size 24
 set leaf_span [expr {40 * [$block getDbUnitsPerMicron]}]
@@ -34,63 +53,30 @@ foreach gate [$block getInsts] {
   }
   set clock_net [[$gate findITerm GCLK] getNet]
   set sinks {}
-  set xs {}
-  set ys {}
   foreach iterm [$clock_net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] ok x y
     lappend sinks [list $iterm $x $y]
-    lappend xs $x
-    lappend ys $y
   }
-  set count [llength $sinks]
-  if {$count <= $leaf_size} {
+  if {[llength $sinks] == 0} {
     continue
   }
-  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-  if {$span <= $leaf_span} {
+  set members [split_sinks $sinks $leaf_size $leaf_span]
+  set groups [llength $members]
+  if {$groups == 1} {
     continue
   }
-
-  # Groups by k-means on the flop positions, seeded along the sorted order
-  set groups [expr {($count + $leaf_size - 1) / $leaf_size}]
-  set ordered [lsort -integer -index 1 $sinks]
   set centres {}
-  for {set k 0} {$k < $groups} {incr k} {
-    set seed [lindex $ordered [expr {($k * $count) / $groups}]]
-    lappend centres [lrange $seed 1 2]
-  }
-  for {set pass 0} {$pass < 12} {incr pass} {
-    set members [lrepeat $groups {}]
-    foreach sink $sinks {
-      lassign $sink iterm x y
-      set best 0
-      set best_distance inf
-      for {set k 0} {$k < $groups} {incr k} {
-        lassign [lindex $centres $k] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $sink]]
+  foreach group $members {
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
     }
-    for {set k 0} {$k < $groups} {incr k} {
-      set group [lindex $members $k]
-      if {[llength $group] == 0} {
-        continue
-      }
-      set sx 0
-      set sy 0
-      foreach sink $group {
-        set sx [expr {$sx + [lindex $sink 1]}]
-        set sy [expr {$sy + [lindex $sink 2]}]
-      }
-      lset centres $k [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    }
+    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
   }
 
   # The first group keeps the gate, every other gets a copy

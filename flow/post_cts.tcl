@@ -25,7 +25,11 @@ estimate_parasitics -placement
 # HOLD_SLACK_MARGIN comes from flow/config.mk. Hold buffers may take more than
 # the default 20% of the instances.
 repair_timing_helper -max_buffer_percent 40
-detailed_placement
+
+# The device queue is the densest region once its hold buffers are in. With
+# the default reach of 500 sites the legalizer left seven of its cells
+# unplaced, so it may search three times as far.
+detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

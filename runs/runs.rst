@@ -119,3 +119,33 @@ without fill, taps and macros. A dash means the run did not reach the stage that
      - \-
      - \-
      - Pin access on the first global routes
+   * - r2
+     - 9f43c32, tree of c4
+     - detailed route, stopped in round 0
+     - \-
+     - \-
+     - -22.5 after the tree
+     - 0
+     - 17,910 at 30% of round 0
+     - 24,070
+     - Scan order by clock branch, and gate copies at routing
+   * - c5
+     - e7e9c80
+     - global route, stopped
+     - +8.7 after the tree
+     - 0 after the tree
+     - +4.8 after the tree
+     - 196 tracks in one cell after 15 rounds
+     - \-
+     - 23,208
+     - Scan order by clock branch, and gate copies at routing
+   * - c6
+     - e7e9c80, working tree of 01:38
+     - clock tree (detailed placement failed)
+     - -6.4 after the tree
+     - -12.8 after the tree
+     - +5.0 after the tree
+     - \-
+     - \-
+     - 25,883
+     - Scan order by clock branch, and gate copies at routing
