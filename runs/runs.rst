@@ -149,3 +149,13 @@ without fill, taps and macros. A dash means the run did not reach the stage that
      - \-
      - 25,883
      - Scan order by clock branch, and gate copies at routing
+   * - c7
+     - 029525a
+     - global route, stopped
+     - +3.9 after the tree
+     - 0 after the tree
+     - +1.7 after the tree
+     - 1,237 cells, up to 200 tracks, after 5 rounds
+     - \-
+     - 24,022
+     - Clock net rules at global route
