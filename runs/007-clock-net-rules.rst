@@ -25,3 +25,18 @@ the default width and spacing. Run r6 continues c7 from its database after the t
 
 Not checked: whether the router's count for these rules is a fault of the router or of the rules. The
 clock nets lose their extra spacing, which the sign-off does not judge.
+
+Run r6 (3a01abc, ``make NUM_CORES=12 final``, continuing c7 after the tree) then routed globally with
+no overflow: 96 cells of overflow 1 to 4 after five extra rounds, 15 after ten, none at the end, at
+41.0% of the tracks. Pin access before it took 957 s. Repair at global route inserted 275 buffers for
+slew and 1,594 hold buffers (1,271 hold endpoints at -43.0 ps before, +5.0 ps after, in 1,368 s) and
+brought setup from -218.7 ps to +10.9 ps. After power recovery and a new estimate the flow's report
+gives::
+
+    worst slack max -20.6
+    worst slack min 1.8
+    u_devq.g_entry[2].u_clock_gate.u_icg_leaf11/ENA (ICGx1_ASAP7_75t_R) 1353.0 1373.6  -20.6 (VIOLATED)
+    u_devq.head_select[19]$_SDFFE_PN0P_/D (SDFHx4_ASAP7_75t_R) 1478.5 1488.6  -10.1 (VIOLATED)
+    tns max -284.3
+
+The setup misses are left to the ECO stage on the extracted routed database.

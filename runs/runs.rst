@@ -159,3 +159,13 @@ without fill, taps and macros. A dash means the run did not reach the stage that
      - \-
      - 24,022
      - Clock net rules at global route
+   * - r6
+     - 3a01abc, tree of c7
+     - global route
+     - -20.6
+     - -284.3
+     - +1.8
+     - 0 (41.0% of tracks)
+     - \-
+     - 24,453
+     - Clock net rules at global route

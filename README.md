@@ -16,73 +16,86 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global
-placement are in place and run in CI: `.ci/run` on a clean clone of 5d5188b, with an empty HOME, passed
-13 of 13 steps in about 47 minutes, and `signoff run --early` on the placed database passed lock, placement
-(taps), sdc, constrained and exceptions in both modes. The first full pass reached global route with no
-overflow (run c4) but not detailed routing, so no GDS exists yet. The full `signoff` run on that state
-gives SIGNOFF FAIL: every check that needs the final layout fails for the missing database, and each
-such item stands in `signoff/pending` with its cause.
+placement run in CI: `.ci/run` on a clean clone of 029525a, with an empty HOME, passed 15 of 15 steps in
+58 minutes on a loaded machine, and `signoff run --early` on the placed database passed lock, placement
+(taps), sdc, constrained and exceptions in both modes. The first full pass (run r6, commit 3a01abc) routed
+globally with no overflow and timing near closure, and went on into detailed routing. Until a final
+database exists, every check that needs it stands in `signoff/pending` with its cause.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | bench test=workload, CI on 5d5188b |
-| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | bench test=workload, CI on 5d5188b |
-| bench runs | all pass | 12 of 12 | CI on a clean clone, 5d5188b |
-| mutants | 85% of 30, 70% of 20 | 97% (29 of 30), 95% (19 of 20) | CI on a clean clone, 5d5188b |
+| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | bench test=workload, CI on 029525a |
+| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | bench test=workload, CI on 029525a |
+| bench runs | all pass | 12 of 12 | CI on a clean clone, 029525a |
+| mutants | 85% of 30, 70% of 20 | 100% (30 of 30), 95% (19 of 20) | CI on a clean clone, 029525a |
+| the surviving mutant of the control draw | caught by a test | not caught; proved equivalent by `make mutant-proof` | CI on 029525a |
 | coverage | 90% of lines and branches | 100%, 100% | signoff --only coverage, 49d1265 |
-| gate simulation, synthesized netlist | all runs pass | pass | full signoff run of 21:53, working tree |
+| gate simulation, synthesized netlist | all runs pass | pass | full signoff run of the working tree of 21:53, before ce8330a |
 | standard cells | about 50,000 | 61,833 at DOMAINS = 128, the lowest accepted | synthesis, a682a08 |
-| off-list instances | none | 0 on the synthesized netlist and after the clock tree | cell-list report, a682a08 and run c4 |
+| off-list instances | none | 0 on the synthesized netlist and after the clock tree | cell-list report, CI on 029525a and run c4 |
 | SLVT share | at most 28% | 0% synthesized, 0.95% after the clock tree | cell-list report, run c4 |
 | starting utilization over the L | 53% | 53.3% | floorplan, run p3 |
 | setup at SS, placed | WNS no worse than -0.06 ns at placement | -25.3 ps (TNS -181.6 ps) | run p3, a682a08 |
-| setup at SS after the clock tree | no negative slack | +10.1 ps | run c4, working tree of 21:48 |
-| hold at SS and FF after the clock tree | no negative slack | -22.5 ps after repair, 11,743 hold buffers | run c4 |
-| global route overflow | none | 0 (36.1% of tracks) | run c4 |
+| setup at SS after the clock tree | no negative slack | +3.9 ps | run c7, 029525a |
+| hold at SS and FF after the clock tree | no negative slack | +1.7 ps, 2,836 hold buffers | run c7, 029525a |
+| global route overflow | none | 0 (41.0% of tracks) | run r6, 3a01abc |
+| setup at SS, global route | no negative slack | -20.6 ps (TNS -284.3 ps) on clock-gate enables and `head_select` | run r6, 3a01abc |
+| hold at SS and FF, global route | no negative slack | +1.8 ps after 1,594 hold buffers | run r6, 3a01abc |
+| clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | not judged yet; latencies 167 to 494 ps after the tree | run c7 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
-| routed timing, IR drop, DRC, LVS, antennas | clean | not measured: no routed database | open |
-| scan shift through 16 chains | every chain shifts | pass on the database after the clock tree | scripts/scan_shift.py, run c4 |
+| routed timing, IR drop, DRC, LVS, antennas | clean | not measured: no final database yet | open |
+| scan shift through 16 chains | every chain shifts | pass on the database after the clock tree (location order) | scripts/scan_shift.py, run c4 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
 
 Closed: the specification and review table; the Murphi models; the full-size RTL with DOMAINS set from the
-first synthesis; the bench with its reference model, mutants and coverage; the cell-list script and its
-report; the constraints for the `func` and `shift` modes; the L floorplan with macro, pin and grid
-placement and scan stitching; placed timing within 5% of the period; a designed clock tree with its own
-SRAM clock drivers and clock gates cloned to their flops; the hand-off views target (tried on the
-database after the clock tree only).
+first synthesis; the bench with its reference model, mutants, coverage and the proof for the one
+equivalent mutant; the cell-list script and its report; the constraints for the `func` and `shift`
+modes; the L floorplan with macro, pin and grid placement, every pin on its layer's tracks, and scan
+stitching; placed timing within 5% of the period; a designed clock tree with its own SRAM clock drivers,
+clock gates copied to their flops and scan chains ordered by clock branch; global routing without
+overflow; the ECO stage and the hand-off views target (the views tried on a database after the clock
+tree only).
 
 Open, with the figures above:
 
 - The cell count stays above the 50,000 of the requirements at the lowest accepted DOMAINS (run record
   "First synthesis and the choice of DOMAINS").
-- Detailed routing, fill, the final database and GDS. The first full pass stopped at global route
-  (run records "First clock tree", "Gated clocks at global route", "Pin access on the first global
-  routes").
-- Hold: 2,355 endpoints at -91.8 ps at global route in run c4, mostly scan inputs whose chains cross
-  between gated branches. The chains are to be stitched within each gated branch.
-- 2,024 of the 2,055 signal pins lie off their layer's track grid, which slows pin access (1,122 s) and
-  would reach the NIC's router through the abstract.
-- Every check of `signoff/pending`, the cell-list and four-state reports on the final netlist, and the
-  IR check with the bump sources of `signoff/coniston.toml`.
-- Two mutant survivors, argued by reasoning only: a domain clock gate on the inverted clock, which shows
-  only in timing, and a message-end write that the same update makes unused.
+- Detailed routing, fill, the final database and GDS of run r6; with them every check of
+  `signoff/pending`, the cell-list and four-state reports on the final netlist, the scan shift of the
+  final netlist in the new chain order, and the IR check with the bump sources of
+  `signoff/coniston.toml`.
+- Setup at global route misses by 20.6 ps, on clock-gate enables whose gates sit beside their flops and
+  on the device queue's `head_select`. The ECO stage is meant to repair it on the extracted routed
+  database.
+- Clock latency spreads over 327 ps at SS (run c7), because the tree builder balances the gated
+  branches only coarsely. Hold is met with 2,836 buffers after the tree and 1,594 more at global
+  route. Whether the registers on port paths meet the sign-off's clock window is not yet known.
+- The tree builder's double-spacing rules are taken off every clock net before global routing, because
+  the global router counted about 26 tracks for each (run record "Clock net rules at global route").
+  The clock nets route at the default width and spacing.
+- Pin access takes 15 to 17 minutes before each global route, with the pins on their tracks; its cause
+  is not found.
+- The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
+  three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the connections
+  between the units were read from the top level, not checked by a tool.
 
 RTL freeze: commit a682a08 holds the RTL that these runs used (DOMAINS = 128, 61,833 synthesized
 cells, outline 267.3 x 178.2 um with the notch from (160.38, 98.01), 53.3% starting utilization over
-the L). Later RTL changes need a reason from a report, a review or a failing test.
+the L). Later RTL changes need a reason from a report, a review or a failing test. None was made.
 
 ## Tools
 
 The project needs these installed tools: the machine's `signoff` command, which is the project's sign-off
 and the only source of a SIGNOFF PASS; OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`),
-OpenROAD and Yosys; Verilator; Icarus Verilog 13; KLayout; and `rumur` (Debian package) for the models.
+OpenROAD and Yosys; Verilator; Icarus Verilog 13; KLayout; SymbiYosys with Yices for `make mutant-proof`; and `rumur` (Debian package) for
+the models.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, synthesis, cell-list report, four-state check, placement with its checks, early sign-off |
-| `make` | the flow to the final database and GDS in `build/coniston` |
+| `make ci` | the test command: bench, mutants, synthesis, cell-list report, four-state check, placement with its checks, early sign-off, the mutant proof |
+| `make` | the flow to the final database and GDS in `build/coniston`, with the ECO stage between routing and final |
 | `make signoff` | the full sign-off run and the project's own scripts on the final netlist |
 | `make model` | the Murphi models (outside CI) |
 | `make picture PICTURE_DB=3_3_place_gp.odb` | a small PNG of a database for the run records |
