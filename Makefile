@@ -141,12 +141,21 @@ route: $(STAMPS)/route.done
 # Hold and setup misses left on the extracted routed database are repaired
 # there, and only the touched nets are routed again. The stage reads the
 # router's filled database and writes 5_route.odb, which the final stage reads.
+# ECO=0 passes the routed database through unchanged, and says so in the
+# stage's report.
+ECO ?= 1
+
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(REPORTS)/eco.txt
+	if [ "$(ECO)" = 0 ]; then \
+		cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
+		printf 'ECO skipped (ECO=0): the routed database passes unchanged\nECO DONE\n' > $(REPORTS)/eco.txt; \
+	else \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(REPORTS)/eco.txt; \
+	fi
 	cat $(REPORTS)/eco.txt
 	grep -q "^ECO DONE" $(REPORTS)/eco.txt
 	touch $@

@@ -9,12 +9,13 @@ set report [open $report_file w]
 # EXTRACTED PARASITICS
 # One SPEF is read into each corner. Read once, the fast corner's hold came
 # out a few ps away from the sign-off's.
+define_process_corner -ext_model_index 0 X
 proc extract_both_corners {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $spef
+    read_spef -name $name-$corner -corner $corner $spef
   }
   file delete $spef
 }
@@ -35,7 +36,7 @@ set needs_eco [expr {[sta::worst_slack_cmd min] < 0 || [sta::worst_slack_cmd max
 
 if {!$needs_eco} {
   puts $report "no setup or hold miss: the routed database passes unchanged"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+  write_db $::env(RESULTS_DIR)/5_route.odb
   puts $report "ECO DONE"
   close $report
   exit
@@ -102,6 +103,6 @@ check_placement -verbose
 
 extract_both_corners eco_after
 puts $report [slack_line "after the ECO"]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_route.odb
 puts $report "ECO DONE"
 close $report
