@@ -1,0 +1,27 @@
+=========================
+Detailed routing of r6
+=========================
+
+Run r6 (3a01abc, ``make NUM_CORES=12 final``) entered detailed routing at 04:33 with no global-route
+overflow. Pin access in the detailed router took 13 minutes. The first round took 47 minutes at 12
+threads and left 67,773 violations, with a peak of 38.3 GB::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1366      0    652      0    167      0    102      0
+    EOL                  0      0   2072      0   1196      0   1088      0    160      0     67      0     31
+    Metal Spacing      286      0   1388      0   2541      0   1026      0    543      0   3495      0     94
+    Recheck             32      0   6696      0   5176      0   1817      0    737      0    197      0     37
+    Short                0      1   5509    416   5660     60   2057     65    455     51    540     17     51
+    eolKeepOut           0      0  10533      0   3930      0   5705      0   1090      0    609      0     56
+
+Total wire length after the first round is 1,163,638 um with 1,346,140 vias, of which 643,114 go up
+from M2. Two thirds of the violations sit on M2 and M3, where the cells' pins are reached. The same
+design with the clock tree of c4 (run r2, 6 threads) had 17,910 violations at 30% of its first round,
+against 16,717 here, so the count follows the design and not the tree.
+
+The router went on into its second round. At 12 threads a round of this size takes most of an hour,
+so the later rounds decide whether the run ends within the day. We did not change the global-route
+layer adjustments (0.25 on M2 to M7 from the platform); lower capacity on M2 and M3 at global route is
+the next lever, judged at global route before another detailed route.
+
+Not measured: routed timing, antennas and DRC after the last round, since the run had not finished.

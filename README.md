@@ -19,8 +19,9 @@ The design is **not signed off**. The RTL, the testbench, the constraints and th
 placement run in CI: `.ci/run` on a clean clone of 029525a, with an empty HOME, passed 15 of 15 steps in
 58 minutes on a loaded machine, and `signoff run --early` on the placed database passed lock, placement
 (taps), sdc, constrained and exceptions in both modes. The first full pass (run r6, commit 3a01abc) routed
-globally with no overflow and timing near closure, and went on into detailed routing. Until a final
-database exists, every check that needs it stands in `signoff/pending` with its cause.
+globally with no overflow and timing near closure, and was in the second round of detailed routing at
+this commit. Until a final database exists, every check that needs it stands in `signoff/pending` with
+its cause.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -43,6 +44,7 @@ database exists, every check that needs it stands in `signoff/pending` with its 
 | hold at SS and FF, global route | no negative slack | +1.8 ps after 1,594 hold buffers | run r6, 3a01abc |
 | clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | not judged yet; latencies 167 to 494 ps after the tree | run c7 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
+| detailed routing | no violations | 67,773 after the first of up to 64 rounds (47 min at 12 threads) | run r6, 3a01abc |
 | routed timing, IR drop, DRC, LVS, antennas | clean | not measured: no final database yet | open |
 | scan shift through 16 chains | every chain shifts | pass on the database after the clock tree (location order) | scripts/scan_shift.py, run c4 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
@@ -73,8 +75,13 @@ Open, with the figures above:
 - The tree builder's double-spacing rules are taken off every clock net before global routing, because
   the global router counted about 26 tracks for each (run record "Clock net rules at global route").
   The clock nets route at the default width and spacing.
-- Pin access takes 15 to 17 minutes before each global route, with the pins on their tracks; its cause
-  is not found.
+- Detailed routing is slow: the first round of r6 took 47 minutes at 12 threads and left 67,773
+  violations, two thirds of them on M2 and M3 (run record "Detailed routing of r6"). Global-route
+  capacity on M2 and M3 is to be lowered and judged at global route.
+- Pin access takes 13 to 17 minutes before each global and detailed route, with the pins on their
+  tracks; its cause is not found.
+- The ECO stage has not run on this design. On a small routed example block of the flow its repair
+  stopped with RSZ-0074 on a net whose global route the session rebuilt from the stored guides.
 - The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the connections
   between the units were read from the top level, not checked by a tool.
