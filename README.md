@@ -46,7 +46,7 @@ its cause.
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
 | detailed routing | no violations | 67,773 after the first of up to 64 rounds (47 min at 12 threads) | run r6, 3a01abc |
 | routed timing, IR drop, DRC, LVS, antennas | clean | not measured: no final database yet | open |
-| scan shift through 16 chains | every chain shifts | pass on the database after the clock tree (location order) | scripts/scan_shift.py, run c4 |
+| scan shift through 16 chains | every chain shifts | pass on the database after the clock tree, chains in the order by clock branch (1,509 shifts, 0 errors) | scripts/scan_shift.py, run c7 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
 
 Closed: the specification and review table; the Murphi models; the full-size RTL with DOMAINS set from the
