@@ -24,4 +24,11 @@ so the later rounds decide whether the run ends within the day. We did not chang
 layer adjustments (0.25 on M2 to M7 from the platform); lower capacity on M2 and M3 at global route is
 the next lever, judged at global route before another detailed route.
 
+A count of the power grid's vias in the floorplan database of r6 gives 17,199 stacks from the M2 rails
+up to the M8 straps (``VIA23_1_2`` to ``via7_8_1600_54_1_2``, two cuts a layer), one for every 2.2 um2
+of core, each with a landing shape on M3 to M7. They follow from straps of each net 6.25 um apart
+(chosen for IR drop) over rails 0.27 um apart. That they cause the M2 and M3 violations is a guess, not
+yet checked: a grid that joins the rails to the straps less often, judged by the IR estimate and by the
+router's first round, is the test.
+
 Not measured: routed timing, antennas and DRC after the last round, since the run had not finished.

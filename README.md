@@ -76,8 +76,9 @@ Open, with the figures above:
   the global router counted about 26 tracks for each (run record "Clock net rules at global route").
   The clock nets route at the default width and spacing.
 - Detailed routing is slow: the first round of r6 took 47 minutes at 12 threads and left 67,773
-  violations, two thirds of them on M2 and M3 (run record "Detailed routing of r6"). Global-route
-  capacity on M2 and M3 is to be lowered and judged at global route.
+  violations, two thirds of them on M2 and M3 (run record "Detailed routing of r6"). The power grid
+  drops 17,199 via stacks from the M2 rails to M8 through M3 to M7. Fewer stacks and lower
+  global-route capacity on M2 and M3 are to be judged at global route and in the first round.
 - Pin access takes 13 to 17 minutes before each global and detailed route, with the pins on their
   tracks; its cause is not found.
 - The ECO stage has not run on this design. On a small routed example block of the flow its repair
