@@ -19,8 +19,36 @@ from M2. Two thirds of the violations sit on M2 and M3, where the cells' pins ar
 design with the clock tree of c4 (run r2, 6 threads) had 17,910 violations at 30% of its first round,
 against 16,717 here, so the count follows the design and not the tree.
 
-The router went on into its second round. At 12 threads a round of this size takes most of an hour,
-so the later rounds decide whether the run ends within the day. We did not change the global-route
+The second round took 57 minutes and left 18,827, still mostly shorts and end-of-line keep-outs on
+M2 to M4::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    584      0    318      0     67      0     12      0
+    EOL                  0    530      0    440      0    603      0    102      0     12      0      5
+    Metal Spacing      188    277      0   1422      0    436      0    155      0   1061      0     15
+    Recheck             19    597      0    446      0     50      0      0      0      0      0      0
+    Short                0    692     53   2664     15    773     10     93      1    104      0      5
+    eolKeepOut           0   2331      0   1328      0   2856      0    479      0     76      0      6
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - violations
+     - time at 12 threads (min)
+     - peak memory (GB)
+   * - 0
+     - 67,773
+     - 47
+     - 38.3
+   * - 1
+     - 18,827
+     - 57
+     - 40.9
+
+The count falls by a little over two thirds a round. The third round started at 06:31. At an hour a
+round the run cannot reach a clean layout within the day, so the next pass must start from a design
+that routes faster. We did not change the global-route
 layer adjustments (0.25 on M2 to M7 from the platform); lower capacity on M2 and M3 at global route is
 the next lever, judged at global route before another detailed route.
 

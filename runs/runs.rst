@@ -171,11 +171,11 @@ without fill, taps and macros. A dash means the run did not reach the stage that
      - Clock net rules at global route
    * - r6
      - 3a01abc, tree of c7
-     - detailed route, round 1 of up to 64
+     - detailed route, round 2 of up to 64
      - \-
      - \-
      - \-
      - 0
-     - 67,773 after round 0
+     - 18,827 after round 1
      - 24,453
      - Detailed routing of r6
