@@ -77,8 +77,9 @@ Open, with the figures above:
   The clock nets route at the default width and spacing.
 - Detailed routing is slow: the first round of r6 took 47 minutes at 12 threads and left 67,773
   violations, two thirds of them on M2 and M3, and the second 57 minutes for 18,827 (run record "Detailed routing of r6"). The power grid
-  drops 17,199 via stacks from the M2 rails to M8 through M3 to M7. Fewer stacks and lower
-  global-route capacity on M2 and M3 are to be judged at global route and in the first round.
+  drops 17,199 via stacks from the M2 rails to M8 through M3 to M7, a pitch that the 2.0% drop limit
+  sets (3.4% estimated at half as many). Fewer stacks with intermediate straps, and lower global-route
+  capacity on M2 and M3, are to be judged at global route and in the first round.
 - Pin access takes 13 to 17 minutes before each global and detailed route, with the pins on their
   tracks; its cause is not found.
 - The ECO stage has not run on this design. On a small routed example block of the flow its repair
