@@ -56,7 +56,7 @@ A count of the power grid's vias in the floorplan database of r6 gives 17,199 st
 up to the M8 straps (``VIA23_1_2`` to ``via7_8_1600_54_1_2``, two cuts a layer), one for every 2.2 um2
 of core, each with a landing shape on M3 to M7. They follow from straps of each net 6.25 um apart
 (chosen for IR drop) over rails 0.27 um apart. That they cause the M2 and M3 violations is a guess, not
-yet checked. Halving them is not free: the floorplan's drop estimate gave 1.4% at this pitch and 3.4%
+yet checked. Halving them is not free: the drop estimate quoted in flow/pdn.tcl gave 1.7% at this pitch and 3.4%
 with straps 12.5 um apart, against the specification's 2.0%, because the thin M1 and M2 rails carry
 the current between stacks. A grid that joins the rails less often needs intermediate straps to stay
 within the drop limit, and would be judged by the drop estimate and by the router's first round.
