@@ -45,10 +45,14 @@ M2 to M4::
      - 18,827
      - 57
      - 40.9
+   * - 2
+     - 16,549
+     - 47
+     - 40.9
 
-The count falls by a little over two thirds a round. The third round started at 06:31. At an hour a
-round the run cannot reach a clean layout within the day, so the next pass must start from a design
-that routes faster. We did not change the global-route
+The third round (round 2) removed only 12% of what was left, 2,474 shorts on M3 and 2,525 end-of-line
+keep-outs on M4 among them. The router was no longer converging, so we stopped r6 at 07:22 in its
+fourth round. The next pass must start from a design that routes faster and cleaner. We did not change the global-route
 layer adjustments (0.25 on M2 to M7 from the platform); lower capacity on M2 and M3 at global route is
 the next lever, judged at global route before another detailed route.
 
@@ -61,4 +65,4 @@ with straps 12.5 um apart, against the specification's 2.0%, because the thin M1
 the current between stacks. A grid that joins the rails less often needs intermediate straps to stay
 within the drop limit, and would be judged by the drop estimate and by the router's first round.
 
-Not measured: routed timing, antennas and DRC after the last round, since the run had not finished.
+Not measured: routed timing, antennas and DRC after the last round, since the run did not finish.

@@ -171,11 +171,11 @@ without fill, taps and macros. A dash means the run did not reach the stage that
      - Clock net rules at global route
    * - r6
      - 3a01abc, tree of c7
-     - detailed route, round 2 of up to 64
+     - detailed route, stopped in round 3 of up to 64
      - \-
      - \-
      - \-
      - 0
-     - 18,827 after round 1
+     - 16,549 after round 2
      - 24,453
      - Detailed routing of r6

@@ -19,8 +19,8 @@ The design is **not signed off**. The RTL, the testbench, the constraints and th
 placement run in CI: `.ci/run` on a clean clone of 029525a, with an empty HOME, passed 15 of 15 steps in
 58 minutes on a loaded machine, and `signoff run --early` on the placed database passed lock, placement
 (taps), sdc, constrained and exceptions in both modes. The first full pass (run r6, commit 3a01abc) routed
-globally with no overflow and timing near closure, and was in the third round of detailed routing at
-this commit. Until a final database exists, every check that needs it stands in `signoff/pending` with
+globally with no overflow and timing near closure, but its detailed routing stopped converging at
+16,549 violations after three rounds and was stopped. Until a final database exists, every check that needs it stands in `signoff/pending` with
 its cause.
 
 | target | limit | measured | run, commit |
@@ -44,7 +44,7 @@ its cause.
 | hold at SS and FF, global route | no negative slack | +1.8 ps after 1,594 hold buffers | run r6, 3a01abc |
 | clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | not judged yet; latencies 167 to 494 ps after the tree | run c7 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
-| detailed routing | no violations | 67,773 after the first of up to 64 rounds (47 min at 12 threads), 18,827 after the second (57 min) | run r6, 3a01abc |
+| detailed routing | no violations | 67,773, 18,827 and 16,549 after the first three of up to 64 rounds (47, 57 and 47 min at 12 threads); stopped, not converging | run r6, 3a01abc |
 | routed timing, IR drop, DRC, LVS, antennas | clean | not measured: no final database yet | open |
 | scan shift through 16 chains | every chain shifts | pass on the database after the clock tree, chains in the order by clock branch (1,509 shifts, 0 errors) | scripts/scan_shift.py, run c7 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
@@ -76,7 +76,8 @@ Open, with the figures above:
   the global router counted about 26 tracks for each (run record "Clock net rules at global route").
   The clock nets route at the default width and spacing.
 - Detailed routing is slow: the first round of r6 took 47 minutes at 12 threads and left 67,773
-  violations, two thirds of them on M2 and M3, and the second 57 minutes for 18,827 (run record "Detailed routing of r6"). The power grid
+  violations, two thirds of them on M2 and M3, the second 57 minutes for 18,827, and the third
+  only reached 16,549, so the run was stopped (run record "Detailed routing of r6"). The power grid
   drops 17,199 via stacks from the M2 rails to M8 through M3 to M7, a pitch that the 2.0% drop limit
   sets (3.4% estimated at half as many). Fewer stacks with intermediate straps, and lower global-route
   capacity on M2 and M3, are to be judged at global route and in the first round.
