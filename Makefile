@@ -16,7 +16,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 VERILOG_FILES ?= $(RTL_FILES)
 
 .NOTPARALLEL:
-.PHONY: all synth floorplan place place-global cts route eco final gds cell-list cell-list-test \
+.PHONY: all synth floorplan place place-global cts grt route eco final gds cell-list cell-list-test \
 	cell-list-synth cell-list-final check-placed check-placed-test check-floorplan check-floorplan-test xcheck xcheck-test xcheck-synth xcheck-final mutant-proof mutant-proof-test scan-shift scan-shift-test picture paths views model signoff ci clean FORCE
 .DELETE_ON_ERROR:
 
@@ -127,22 +127,47 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 
 cts: $(STAMPS)/cts.done
 
-# ROUTING
-$(STAMPS)/route.hash: $(STAMPS)/cts.done FORCE
-	$(call hash_inputs,route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETTINGS) $(ROUTE_TCL))
+# GLOBAL ROUTE
+# Global route, with its repair, is a stage of its own, so that detailed
+# routing can restart from its database.
+$(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,grt,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(SETTINGS) $(ROUTE_TCL))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash
+	$(ORFS) do-5_1_grt
+	touch $@
+
+grt: $(STAMPS)/grt.done
+
+# DETAILED ROUTE
+# The router takes most of the memory of the flow (41 GB at 12 threads in run
+# r6), so its thread count is set apart from the other stages'. DRT_ITERATIONS
+# caps its rounds (64 is the flow's own cap); a capped run writes its database
+# with the violations that are left, for the sign-off to count. Each antenna
+# repair after routing runs the router again, up to DRT_ANTENNA_ROUNDS times
+# (5 is the flow's default).
+DRT_CORES ?= 12
+DRT_ITERATIONS ?= 64
+DRT_ANTENNA_ROUNDS ?= 5
+
+$(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
+	$(call hash_inputs,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SETTINGS),DRT_CORES=$(DRT_CORES) DRT_ITERATIONS=$(DRT_ITERATIONS) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
-	$(ORFS) do-route
+	$(ORFS) NUM_CORES=$(DRT_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
+		MAX_REPAIR_ANTENNAS_ITER_DRT=$(DRT_ANTENNA_ROUNDS) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 route: $(STAMPS)/route.done
 
 # ECO
-# Hold and setup misses left on the extracted routed database are repaired
-# there, and only the touched nets are routed again. The stage reads the
-# router's filled database and writes 5_route.odb, which the final stage reads.
-# ECO=0 passes the routed database through unchanged, and says so in the
-# stage's report.
+# Setup misses left on the extracted routed database are repaired there by
+# swapping cells on the worst paths to a faster threshold flavour, which
+# changes no wire (flow/eco.tcl). The stage reads the router's filled database
+# and writes 5_route.odb, which the final stage reads, with the misses it
+# cannot mend written to its report. ECO=0 passes the routed database through
+# unchanged, and says so in the stage's report.
 ECO ?= 1
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
