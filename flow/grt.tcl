@@ -1,3 +1,18 @@
+# GLOBAL-ROUTE CAPACITY
+# The platform takes 25% off every layer. In run r6 the detailed router left
+# two thirds of its first round's 67,773 violations on M2 and M3, where the
+# cells' pins are reached, while M5 to M7 carried 14 to 43% of their tracks.
+# Less global capacity on M2 and M3 keeps through-routes off the pin-access
+# layers. Horizontal capacity binds (M2, M4 and M6 only, with M8 taken by the
+# grid): with 0.5, 0.4 and 0.3 on M2 to M4 (run r7) 119 gcells still
+# overflowed after 20 extra rounds, so M6 gives back what M2 loses.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M6 0.1
+set_global_routing_layer_adjustment M7 0.15
+
 # CLOCK NET RULES
 # The tree builder gives each tree's root net its own double-spacing rule
 # (3,608 rules in run c7). Global routing then counted about 26 tracks for each
