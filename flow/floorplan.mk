@@ -28,9 +28,5 @@ export POST_MACRO_PLACE_TCL = $(FLOORPLAN_DIR)pins.tcl
 export PDN_TCL = $(FLOORPLAN_DIR)pdn.tcl
 
 # PLACEMENT
-# The cells fill about 55% of the free core after the scan swap, so a target of
-# 0.58 spreads them nearly evenly. At 0.62 the cells packed tighter round the
-# device queue and the notch's inner corner, and global route overflowed
-# there first (runs r7 and r8 against run b1 with the same capacities).
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOORPLAN_DIR)scan_stitch.tcl
