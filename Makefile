@@ -145,7 +145,8 @@ grt: $(STAMPS)/grt.done
 # caps its rounds (64 is the flow's own cap); a capped run writes its database
 # with the violations that are left, for the sign-off to count. Each antenna
 # repair after routing runs the router again, up to DRT_ANTENNA_ROUNDS times
-# (5 is the flow's default).
+# (5 is the flow's default); 0 skips the repair, and the antenna check counts
+# what is left.
 DRT_CORES ?= 12
 DRT_ITERATIONS ?= 64
 DRT_ANTENNA_ROUNDS ?= 5
@@ -156,6 +157,7 @@ $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) NUM_CORES=$(DRT_CORES) DETAILED_ROUTE_END_ITERATION=$(DRT_ITERATIONS) \
 		MAX_REPAIR_ANTENNAS_ITER_DRT=$(DRT_ANTENNA_ROUNDS) \
+		SKIP_ANTENNA_REPAIR_POST_DRT=$(if $(filter 0,$(DRT_ANTENNA_ROUNDS)),1,0) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
