@@ -4,7 +4,8 @@ Runs
 
 Each row is one run of the full design. Timing is at SS with 5% derates and 35 ps uncertainty; before the
 clock tree the clocks are ideal and parasitics are estimated from placement. Area is standard-cell area
-without fill, taps and macros. A dash means the run did not reach the stage that gives the figure.
+without fill, taps and macros up to run c4; from run r2 on it is the flow's design area, which also
+holds the nine macros' 8,467 um2. A dash means the run did not reach the stage that gives the figure.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,33 @@ without fill, taps and macros. A dash means the run did not reach the stage that
      - 16,549 after round 2
      - 24,453
      - Detailed routing of r6
+   * - r7
+     - a7fbaa5 with less capacity on M2 to M4, tree of r6
+     - global route, stopped
+     - \-
+     - \-
+     - \-
+     - 119 gcells after 20 extra rounds
+     - \-
+     - \-
+     - Global-route capacity and density
+   * - r8
+     - ac74e82 with capacity moved to M6, tree of r6
+     - global route, stopped in hold repair
+     - \-
+     - \-
+     - \-
+     - 0 (39.5% of tracks)
+     - \-
+     - \-
+     - Global-route capacity and density
+   * - b1
+     - d34f561 (density 0.58, capacities of r8)
+     - global route
+     - +8.2
+     - 0
+     - +4.0
+     - 0 (39.6% of tracks)
+     - \-
+     - 24,433
+     - Global-route capacity and density
