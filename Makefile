@@ -166,14 +166,15 @@ route: $(STAMPS)/route.done
 # ECO
 # Setup misses left on the extracted routed database are repaired there by
 # swapping cells on the worst paths to a faster threshold flavour, which
-# changes no wire (flow/eco.tcl). The stage reads the router's filled database
+# changes no wire (flow/eco.tcl). Hold misses get a buffer each, and only the
+# nets that changed are routed again. The stage reads the router's filled database
 # and writes 5_route.odb, which the final stage reads, with the misses it
 # cannot mend written to its report. ECO=0 passes the routed database through
 # unchanged, and says so in the stage's report.
 ECO ?= 1
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) DRT_ITERATIONS=$(DRT_ITERATIONS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
@@ -181,7 +182,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 		cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
 		printf 'ECO skipped (ECO=0): the routed database passes unchanged\nECO DONE\n' > $(REPORTS)/eco.txt; \
 	else \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_REPORT=$(REPORTS)/eco.txt; \
+		for phase in choose apply check; do \
+			$(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$phase \
+				ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt ECO_DRT_ITERATIONS=$(DRT_ITERATIONS) || exit 1; \
+		done; \
 	fi
 	cat $(REPORTS)/eco.txt
 	grep -q "^ECO DONE" $(REPORTS)/eco.txt

@@ -1,17 +1,32 @@
+# ECO on the routed database, in three sessions (ECO_PHASE):
+#   choose  reads the filled routed database, extracts it, and chooses the
+#           threshold swaps and the hold endpoints that need a buffer;
+#   apply   reads the same database afresh, makes the swaps, inserts the hold
+#           buffers, routes the changed nets and writes 5_route.odb;
+#   check   extracts 5_route.odb and reports what is left.
+# Extraction is kept out of the session that routes: on the flow's small
+# example block, detailed_route after extract_parasitics in one session
+# stopped with DRT-0206 (broken connectivity) on 51 nets that no edit touched.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set phase $::env(ECO_PHASE)
+set swaps_file [file join $::env(RESULTS_DIR) eco_swaps.txt]
+set hold_file [file join $::env(RESULTS_DIR) eco_hold.txt]
+if {$phase eq "check"} {
+  load_design 5_route.odb 5_route.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/layer_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set report_file $::env(ECO_REPORT)
-set report [open $report_file w]
+set report [open $::env(ECO_REPORT) a]
 
 # EXTRACTED PARASITICS
 # One SPEF is read into each corner. Read once, the fast corner's hold came
 # out a few ps away from the sign-off's.
-define_process_corner -ext_model_index 0 X
 proc extract_both_corners {name} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
@@ -29,33 +44,6 @@ proc slack_line {label} {
   return $line
 }
 
-extract_both_corners eco_before
-puts $report [slack_line "routed"]
-# Margins in the SDC's unit (ps), as the flow's other repair steps take them.
-set setup_margin [expr {$::env(SETUP_SLACK_MARGIN) * 1e-12}]
-set hold_floor 0.0
-
-# THRESHOLD-VOLTAGE SWAP
-# The routed database is repaired without new wires. An RVT, LVT and SLVT cell
-# of one function share one layout, pins and all, and differ only in their
-# threshold implant, so a swap leaves every wire and via in place and needs no
-# new routing: only the GDS changes. Each round takes the cells on the worst
-# setup path to each endpoint under the margin, one flavour faster (R to L, L
-# to SL). Clock-tree cells stay as built, since a swap there moves the skew.
-# The SLVT share stays under a cap well below the specification's 28%.
-set slvt_cap_percent 20.0
-set max_rounds 6
-
-proc faster_master {master_name} {
-  if {[regexp {^(.*)_ASAP7_75t_R$} $master_name -> base]} {
-    return ${base}_ASAP7_75t_L
-  }
-  if {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
-    return ${base}_ASAP7_75t_SL
-  }
-  return ""
-}
-
 # Cells counted as the cell-list report counts them: kit cells other than
 # taps, fillers and decaps.
 proc count_cells {block} {
@@ -71,84 +59,222 @@ proc count_cells {block} {
   }
   list $all $slvt
 }
-lassign [count_cells $block] cell_count slvt_count
-proc slvt_percent {} {
-  expr {$::cell_count == 0 ? 0.0 : 100.0 * $::slvt_count / $::cell_count}
-}
 
-proc on_clock_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} { continue }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
-  }
-  set name [$inst getName]
-  return [expr {[string match clkbuf* $name] || [string match *clock_gate* $name] \
-    || [string match sram_clock_driver_* $name] || [string match *ICG* [[$inst getMaster] getName]]}]
-}
+if {$phase eq "choose"} {
+  extract_both_corners eco_choose
+  puts $report [slack_line "routed"]
+  # Margins in the SDC's unit (ps), as the flow's other repair steps take them.
+  set setup_margin_ps [expr {double($::env(SETUP_SLACK_MARGIN))}]
 
-set swapped [dict create]
-set rounds 0
-while {$rounds < $max_rounds && [sta::worst_slack_cmd max] < $setup_margin} {
-  incr rounds
-  set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max [expr {$setup_margin * 1e12}] -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [on_clock_net $inst]} { continue }
-      dict set candidates $name $inst
-    }
-  }
-  set count 0
-  dict for {name inst} $candidates {
-    set next [faster_master [[$inst getMaster] getName]]
-    if {$next eq "" || [$db findMaster $next] eq "NULL"} { continue }
-    if {[string match *_SL $next]} {
-      if {[slvt_percent] >= $slvt_cap_percent} { continue }
-      incr ::slvt_count
-    }
-    if {![dict exists $swapped $name]} {
-      dict set swapped $name [[$inst getMaster] getName]
-    }
-    replace_cell [get_cells $name] $next
-    incr count
-  }
-  set line "round $rounds: $count cells one flavour faster; [slack_line "after round $rounds"]"
-  puts $report $line
-  if {$count == 0} { break }
-}
+  # THRESHOLD-VOLTAGE SWAP
+  # An RVT, LVT and SLVT cell of one function share one layout, pins and all,
+  # and differ only in their threshold implant, so a swap leaves every wire and
+  # via in place and needs no new routing: only the GDS changes. Each round
+  # takes the cells on the worst setup path to each endpoint under the margin,
+  # one flavour faster (R to L, L to SL). Clock-tree cells stay as built, since
+  # a swap there moves the skew. The SLVT share stays under a cap well below
+  # the specification's 28%.
+  set slvt_cap_percent 20.0
+  set max_rounds 6
+  lassign [count_cells $block] cell_count slvt_count
 
-# HOLD CHECK AFTER THE SWAPS
-# A faster cell can take hold slack at the fast corner. A swapped cell on a
-# path that now misses hold goes back to the flavour it had.
-set reverted 0
-if {[sta::worst_slack_cmd min] < $hold_floor && [dict size $swapped] > 0} {
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -slack_max 0 -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+  proc faster_master {master_name} {
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master_name -> base]} {
+      return ${base}_ASAP7_75t_L
+    }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master_name -> base]} {
+      return ${base}_ASAP7_75t_SL
+    }
+    return ""
+  }
+
+  proc on_clock_net {inst} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    set name [$inst getName]
+    return [expr {[string match clkbuf* $name] || [string match *clock_gate* $name] \
+      || [string match sram_clock_driver_* $name] || [string match *ICG* [[$inst getMaster] getName]]}]
+  }
+
+  set swapped [dict create]
+  set rounds 0
+  while {$rounds < $max_rounds && [sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
+    incr rounds
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $setup_margin_ps -sort_by_slack] {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [on_clock_net $inst]} { continue }
+        dict set candidates $name $inst
+      }
+    }
+    set count 0
+    dict for {name inst} $candidates {
+      set next [faster_master [[$inst getMaster] getName]]
+      if {$next eq "" || [$db findMaster $next] eq "NULL"} { continue }
+      if {[string match *_SL $next]} {
+        if {100.0 * $slvt_count / $cell_count >= $slvt_cap_percent} { continue }
+        incr slvt_count
+      }
+      if {![dict exists $swapped $name]} {
+        dict set swapped $name [[$inst getMaster] getName]
+      }
+      replace_cell [get_cells $name] $next
+      incr count
+    }
+    puts $report "round $rounds: $count cells one flavour faster; [slack_line "after round $rounds"]"
+    if {$count == 0} { break }
+  }
+
+  # A faster cell can take hold slack at the fast corner. A swapped cell on a
+  # path that now misses hold goes back to the flavour it had.
+  set reverted 0
+  if {[sta::worst_slack_cmd min] < 0 && [dict size $swapped] > 0} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max 0 -sort_by_slack] {
+      foreach point [get_property $path points] {
+        lappend names [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      }
+    }
+    foreach name [lsort -unique $names] {
       if {[dict exists $swapped $name]} {
-        if {[string match *_SL [[[$block findInst $name] getMaster] getName]]} { incr ::slvt_count -1 }
+        if {[string match *_SL [[[$block findInst $name] getMaster] getName]]} { incr slvt_count -1 }
         replace_cell [get_cells $name] [dict get $swapped $name]
         dict unset swapped $name
         incr reverted
       }
     }
   }
-}
-puts $report "swapped [dict size $swapped] cells in $rounds rounds, $reverted put back for hold;\
- SLVT [format %.2f [slvt_percent]]% of cells"
-puts $report [slack_line "after the ECO"]
+  set out [open $swaps_file w]
+  dict for {name original} $swapped {
+    puts $out "$name [[[$block findInst $name] getMaster] getName]"
+  }
+  close $out
+  puts $report "swapped [dict size $swapped] cells in $rounds rounds, $reverted put back for hold;\
+ SLVT [format %.2f [expr {100.0 * $slvt_count / $cell_count}]]% of cells"
+  puts $report [slack_line "after the swaps"]
 
-# Misses that a swap cannot mend stay for the sign-off to report: the stage
-# writes them down and passes the database on.
-set setup_left [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-puts $report "endpoints left with negative slack: setup $setup_left, hold $hold_left"
-write_db $::env(RESULTS_DIR)/5_route.odb
-puts $report "ECO DONE"
+  # HOLD ENDPOINTS
+  # RVT is the kit's slowest flavour and carries most cells, so a swap cannot
+  # mend a hold miss. Each endpoint under the hold target gets a buffer ahead
+  # of its pin where its setup slack can pay for one. The endpoints are listed
+  # before any other timing query, which would end the paths found. An output
+  # port's miss is the port budget's, and stays for the sign-off.
+  set hold_target_ps 0.0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max $hold_target_ps] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set chosen {}
+  set skipped 0
+  foreach pin_name $endpoints {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      incr skipped
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack] || $setup_slack < 30.0} {
+      incr skipped
+    } else {
+      lappend chosen $pin_name
+    }
+  }
+  set out [open $hold_file w]
+  foreach pin_name $chosen { puts $out $pin_name }
+  close $out
+  puts $report "hold: [llength $endpoints] endpoints under $hold_target_ps ps, [llength $chosen] to buffer,\
+ $skipped left for lack of setup slack or at a port"
+}
+
+if {$phase eq "apply"} {
+  set swaps 0
+  set in [open $swaps_file r]
+  foreach line [split [read $in] \n] {
+    if {[llength $line] != 2} { continue }
+    lassign $line name master
+    replace_cell [get_cells $name] $master
+    incr swaps
+  }
+  close $in
+  set in [open $hold_file r]
+  set chosen [lsearch -all -inline -not [split [read $in] \n] {}]
+  close $in
+  puts $report "apply: $swaps swaps"
+
+  if {[llength $chosen] > 0} {
+    # Only the nets whose pins changed cell, place or orientation lose their
+    # wires and are routed again; new nets have none yet. The global router
+    # reads the stored guides before the edits so that it can route the
+    # changed nets afterwards.
+    proc net_signature {net} {
+      set pins {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+          {*}[$inst getLocation] [$inst getOrient]]
+      }
+      lsort $pins
+    }
+    set signatures [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} { continue }
+      dict set signatures [$net getName] [net_signature $net]
+    }
+    set hold_buffer BUFx2_ASAP7_75t_R
+    remove_fillers
+    global_route -start_incremental
+    set inserted 0
+    foreach pin_name $chosen {
+      insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_pins $pin_name]] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      incr inserted
+    }
+    detailed_placement
+    check_placement -verbose
+    set touched 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} { continue }
+      set name [$net getName]
+      if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        incr touched
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATIONS) \
+      -verbose 1
+    if {![design_is_routed]} {
+      utl::error FLW 960 "unrouted nets after the ECO"
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    puts $report "apply: $inserted hold buffers ($hold_buffer), $touched nets routed again"
+  }
+  write_db $::env(RESULTS_DIR)/5_route.odb
+}
+
+if {$phase eq "check"} {
+  extract_both_corners eco_check
+  puts $report [slack_line "after the ECO"]
+  # Misses that the stage cannot mend stay for the sign-off to report: the
+  # stage writes them down and passes the database on.
+  set setup_left [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0]]
+  set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0]]
+  puts $report "endpoints left with negative slack: setup $setup_left, hold $hold_left"
+  puts $report "ECO DONE"
+}
 close $report
