@@ -1,0 +1,25 @@
+=========================
+Detailed routing of b1
+=========================
+
+Run b1 continued from its global-route database (record "Global-route capacity and density") with
+``make route DRT_CORES=12 DRT_ITERATIONS=4 DRT_ANTENNA_ROUNDS=0``: 12 threads, at most four rounds,
+and no antenna repair after routing, so that a database with whatever violations are left reaches
+the final stage and the sign-off within the working day. The global route's own antenna check had
+found no violation.
+
+Pin access took 11.5 minutes (r6: 14). The first round took 39.7 minutes (r6: 47.3) with a peak of
+36.8 GB, and left 52,065 violations (r6: 67,773)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    844      0    655      0    332      0    200      0
+    EOL                  0   1220      0    488      0    807      0    195      0     89      0     77
+    Metal Spacing      317    747      0   1537      0    857      0    905      0   4322      0    193
+    Recheck             36   6170      0   4098      0   1265      0    446      0    144      0     25
+    Rect Only            0      0      0      2      0      0      0      0      0      0      0      0
+    Short                0   3001    202   3017     40   1685     87    771    120   1102     32     92
+    eolKeepOut           0   7314      0   1587      0   4195      0   1582      0   1180      0     87
+
+Against r6, shorts on M2 fell from 5,509 to 3,001 and on M3 from 5,660 to 3,017, and end-of-line
+keep-outs on M2 from 10,533 to 7,314. Spacing on M6, which took the capacity that M2 gave up, rose
+from 3,495 to 4,322.
