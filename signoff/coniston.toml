@@ -1,5 +1,8 @@
 include = "signoff/coniston.limits.toml"
 design = "design.json"
+# The block is flat with about 70,000 cells after the tree and repair, so each
+# sign-off tool gets four times its default time-out.
+patience = 4
 
 [files]
 synth = "build/coniston/results/asap7/coniston/base/1_2_yosys.v"
