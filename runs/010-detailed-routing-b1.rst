@@ -23,3 +23,14 @@ Pin access took 11.5 minutes (r6: 14). The first round took 39.7 minutes (r6: 47
 Against r6, shorts on M2 fell from 5,509 to 3,001 and on M3 from 5,660 to 3,017, and end-of-line
 keep-outs on M2 from 10,533 to 7,314. Spacing on M6, which took the capacity that M2 gave up, rose
 from 3,495 to 4,322.
+
+The second round took 46.0 minutes (r6: 57.4) with a peak of 40.2 GB, and left 11,895 violations
+(r6: 18,827)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    356      0    243      0     84      0     22      0
+    EOL                  0    321      0    175      0    339      0     82      0     19      0      4
+    Metal Spacing      148    129      0    854      0    288      0    157      0   1099      0     17
+    Recheck             20    632      0    357      0     21      0      0      0      0      0      0
+    Short                0    241     18   1321      8    469     14     77      1    135      0      5
+    eolKeepOut           0   1461      0    552      0   1671      0    438      0    107      0     10
