@@ -172,9 +172,11 @@ route: $(STAMPS)/route.done
 # cannot mend written to its report. ECO=0 passes the routed database through
 # unchanged, and says so in the stage's report.
 ECO ?= 1
+# The ECO's router, run only when hold buffers go in, has its own cap on rounds.
+ECO_DRT_ITERATIONS ?= $(DRT_ITERATIONS)
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) DRT_ITERATIONS=$(DRT_ITERATIONS))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
@@ -184,7 +186,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	else \
 		for phase in choose apply check; do \
 			$(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$phase \
-				ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt ECO_DRT_ITERATIONS=$(DRT_ITERATIONS) || exit 1; \
+				ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) || exit 1; \
 		done; \
 	fi
 	cat $(REPORTS)/eco.txt
