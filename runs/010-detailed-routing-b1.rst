@@ -34,3 +34,13 @@ The second round took 46.0 minutes (r6: 57.4) with a peak of 40.2 GB, and left 1
     Recheck             20    632      0    357      0     21      0      0      0      0      0      0
     Short                0    241     18   1321      8    469     14     77      1    135      0      5
     eolKeepOut           0   1461      0    552      0   1671      0    438      0    107      0     10
+
+The third round took 32.9 minutes and left 9,742 (r6: 16,549, after 47 minutes)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    308      0    245      0     77      0     23      0
+    EOL                  0    248      0    152      0    308      0     60      0     21      0      3
+    Metal Spacing      143     93      0    698      0    259      0    111      0    704      0     13
+    Recheck             14    456      0    308      0     32      0      0      0      0      0      0
+    Short                0    242     15   1136     10    385      8     48      1     97      0      3
+    eolKeepOut           0   1128      0    484      0   1493      0    290      0    111      0     15
