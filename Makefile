@@ -142,14 +142,17 @@ grt: $(STAMPS)/grt.done
 # DETAILED ROUTE
 # The router takes most of the memory of the flow (41 GB at 12 threads in run
 # r6), so its thread count is set apart from the other stages'. DRT_ITERATIONS
-# caps its rounds (64 is the flow's own cap); a capped run writes its database
-# with the violations that are left, for the sign-off to count. Each antenna
-# repair after routing runs the router again, up to DRT_ANTENNA_ROUNDS times
-# (5 is the flow's default); 0 skips the repair, and the antenna check counts
-# what is left.
+# caps its rounds; a capped run writes its database with the violations that
+# are left, for the sign-off to count. The default of 3 rounds (about two hours
+# at 12 threads with pin access) is what the build time allows; the
+# flow's own cap is 64, and the routing target (no violations) is not met
+# with 3. Each antenna repair after routing runs the router again, up to
+# DRT_ANTENNA_ROUNDS times (the flow's default is 5); the default 0 skips the
+# repair after detailed routing, leaving the one after global route, and the
+# antenna check counts what is left.
 DRT_CORES ?= 12
-DRT_ITERATIONS ?= 64
-DRT_ANTENNA_ROUNDS ?= 5
+DRT_ITERATIONS ?= 3
+DRT_ANTENNA_ROUNDS ?= 0
 
 $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
 	$(call hash_inputs,route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(SETTINGS),DRT_CORES=$(DRT_CORES) DRT_ITERATIONS=$(DRT_ITERATIONS) DRT_ANTENNA_ROUNDS=$(DRT_ANTENNA_ROUNDS))
@@ -172,8 +175,10 @@ route: $(STAMPS)/route.done
 # cannot mend written to its report. ECO=0 passes the routed database through
 # unchanged, and says so in the stage's report.
 ECO ?= 1
-# The ECO's router, run only when hold buffers go in, has its own cap on rounds.
-ECO_DRT_ITERATIONS ?= $(DRT_ITERATIONS)
+# The ECO's router, run only when hold buffers go in, has its own cap on rounds:
+# one round, since over a route that is not clean more rounds mostly rework
+# the violations the main route left.
+ECO_DRT_ITERATIONS ?= 1
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS))

@@ -37,11 +37,11 @@ its cause.
 | SLVT share | at most 28% | 0% synthesized, 0.95% after the clock tree | cell-list report, run c4 |
 | starting utilization over the L | 53% | 53.3% | floorplan, run p3 |
 | setup at SS, placed | WNS no worse than -0.06 ns at placement | -25.3 ps (TNS -181.6 ps) | run p3, a682a08 |
-| setup at SS after the clock tree | no negative slack | +3.9 ps | run c7, 029525a |
-| hold at SS and FF after the clock tree | no negative slack | +1.7 ps, 2,836 hold buffers | run c7, 029525a |
-| global route overflow | none | 0 (41.0% of tracks) | run r6, 3a01abc |
-| setup at SS, global route | no negative slack | -20.6 ps (TNS -284.3 ps) on clock-gate enables and `head_select` | run r6, 3a01abc |
-| hold at SS and FF, global route | no negative slack | +1.8 ps after 1,594 hold buffers | run r6, 3a01abc |
+| setup at SS after the clock tree | no negative slack | +4.7 ps | run b1, d34f561 |
+| hold at SS and FF after the clock tree | no negative slack | +4.2 ps, 3,290 hold buffers | run b1, d34f561 |
+| global route overflow | none | 0 (39.6% of tracks), with less capacity on M2 to M4 and placement density 0.58 | run b1, d34f561 |
+| setup at SS, global route | no negative slack | +8.2 ps | run b1, d34f561 |
+| hold at SS and FF, global route | no negative slack | +4.0 ps after 493 hold buffers | run b1, d34f561 |
 | clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | not judged yet; latencies 167 to 494 ps after the tree | run c7 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
 | detailed routing | no violations | 67,773, 18,827 and 16,549 after the first three of up to 64 rounds (47, 57 and 47 min at 12 threads); stopped, not converging | run r6, 3a01abc |
@@ -83,8 +83,11 @@ Open, with the figures above:
   capacity on M2 and M3, are to be judged at global route and in the first round.
 - Pin access takes 13 to 17 minutes before each global and detailed route, with the pins on their
   tracks; its cause is not found.
-- The ECO stage has not run on this design. On a small routed example block of the flow its repair
-  stopped with RSZ-0074 on a net whose global route the session rebuilt from the stored guides.
+- The ECO stage swaps cells on the worst setup paths to a faster threshold flavour, which leaves every
+  wire in place, and puts a buffer on each hold endpoint that has setup slack to spare, routing only
+  the nets that changed. On the flow's small example block the swaps took setup from -737.4 to
+  -421.4 ps and one hold buffer took a forced hold miss from +0.5 to +8.6 ps with the router clean;
+  it has not yet run on this design.
 - The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the connections
   between the units were read from the top level, not checked by a tool.
@@ -106,6 +109,7 @@ the models.
 |---|---|
 | `make ci` | the test command: bench, mutants, synthesis, cell-list report, four-state check, placement with its checks, early sign-off, the mutant proof |
 | `make` | the flow to the final database and GDS in `build/coniston`, with the ECO stage between routing and final |
+| `make grt`, `make route` | global route with its repair; detailed route, with `DRT_CORES` threads (12), at most `DRT_ITERATIONS` rounds (3) and `DRT_ANTENNA_ROUNDS` antenna repairs after it (0, which skips them) |
 | `make signoff` | the full sign-off run and the project's own scripts on the final netlist |
 | `make model` | the Murphi models (outside CI) |
 | `make picture PICTURE_DB=3_3_place_gp.odb` | a small PNG of a database for the run records |
