@@ -44,3 +44,8 @@ The third round took 32.9 minutes and left 9,742 (r6: 16,549, after 47 minutes):
     Recheck             14    456      0    308      0     32      0      0      0      0      0      0
     Short                0    242     15   1136     10    385      8     48      1     97      0      3
     eolKeepOut           0   1128      0    484      0   1493      0    290      0    111      0     15
+
+The fourth round had reached 30% with 7,433 violations when the machine that ran it was shut down.
+No routed database of b1 was written, and the build folders were lost with the machine. The design
+was rerun from a clean build as run f1 (record "First full pass to GDS"), with the route capped at
+three rounds: each round after the second removed a fifth or less of what was left.

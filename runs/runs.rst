@@ -210,3 +210,13 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - \-
      - 24,433
      - Global-route capacity and density
+   * - b1
+     - d34f561
+     - detailed route, round 3 of 4 at 30%, machine shut down
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,742 after round 3
+     - \-
+     - Detailed routing of b1
