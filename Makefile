@@ -143,10 +143,11 @@ grt: $(STAMPS)/grt.done
 # The router takes most of the memory of the flow (41 GB at 12 threads in run
 # r6), so its thread count is set apart from the other stages'. DRT_ITERATIONS
 # caps its rounds; a capped run writes its database with the violations that
-# are left, for the sign-off to count. The default of 3 rounds (about two hours
-# at 12 threads with pin access) is what the build time allows; the
-# flow's own cap is 64, and the routing target (no violations) is not met
-# with 3. Each antenna repair after routing runs the router again, up to
+# are left, for the sign-off to count. It is the index of the last round, and
+# rounds count from 0, so the default of 3 gives four rounds (about two and a
+# half hours at 12 threads with pin access, run f1), which is what the build
+# time allows; the flow's own cap is 64, and the routing target (no
+# violations) is not met with four. Each antenna repair after routing runs the router again, up to
 # DRT_ANTENNA_ROUNDS times (the flow's default is 5); the default 0 skips the
 # repair after detailed routing, leaving the one after global route, and the
 # antenna check counts what is left.

@@ -6,7 +6,7 @@ Run f1 is the whole flow from a clean build folder, on commit 9642f86: the setti
 density 0.58, the global-route capacities of record "Global-route capacity and density") with the
 detailed route capped at three rounds. The command was ``make grt NUM_CORES=10 SYNTH_CORES=10``,
 then ``make final NUM_CORES=12``, which routes with the defaults ``DRT_CORES=12 DRT_ITERATIONS=3
-DRT_ANTENNA_ROUNDS=0`` and runs the ECO stage with ``ECO_DRT_ITERATIONS=1``.
+DRT_ANTENNA_ROUNDS=0`` (the flow's last round index is inclusive, so rounds 0 to 3 ran: four rounds) and runs the ECO stage with ``ECO_DRT_ITERATIONS=1``.
 
 Stage times (elapsed, from the flow's logs)::
 
@@ -21,3 +21,24 @@ Every figure up to global route equals b1's, so these stages repeat exactly at t
 counts: after the tree, setup +4.67 ps, hold +4.24 ps and 3,290 hold buffers; at global route no
 overflow after nine extra rounds, 1,307,041 um of wire, 493 hold buffers, setup +8.2 ps, hold
 +4.0 ps, TNS 0.
+
+Detailed route. Pin access took 15.0 minutes. The rounds repeated b1's counts (52,065, 11,895,
+9,742) in 48.8, 47.0 and 34.3 minutes, slower than b1's 39.7, 46.0 and 32.9 with a scan-shift and a
+four-state simulation of the global-route netlist on two other cores during the first. The fourth
+round, which b1 never finished, took 19.0 minutes and left 709 violations, a fourteenth of the 9,742
+it started from; peak memory 40.0 GB::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     16      0     11      0      1      0      2      0
+    EOL                  0     15      0      7      0     19      0      2      0      0      0      0
+    Metal Spacing       10      8      0     77      0     20      0      9      0     52      0      2
+    Recheck              2     30      0     21      0      1      0      0      0      0      0      0
+    Short                0     24      2    101      3     28      1      4      0     12      1      1
+    eolKeepOut           0     60      0     27      0    110      0     17      0     11      0      2
+
+Wire: 1,121,546 um (M2 138,771, M3 284,762, M4 270,506, M5 180,270, M6 198,337, M7 48,896).
+The fourth round's drop says that the route is converging; the cap, not the router, left the 709.
+
+Checks on the global-route database, run beside the route: ``scripts/scan_shift.py`` on
+``5_1_grt.odb`` passed (16 chains of 1,484 to 1,485 flops, 14.8 minutes), and ``scripts/xcheck.sh``
+on its netlist passed (no control output unknown in 704 cycles after reset, 1.7 minutes).

@@ -109,7 +109,7 @@ the models.
 |---|---|
 | `make ci` | the test command: bench, mutants, synthesis, cell-list report, four-state check, placement with its checks, early sign-off, the mutant proof |
 | `make` | the flow to the final database and GDS in `build/coniston`, with the ECO stage between routing and final |
-| `make grt`, `make route` | global route with its repair; detailed route, with `DRT_CORES` threads (12), at most `DRT_ITERATIONS` rounds (3) and `DRT_ANTENNA_ROUNDS` antenna repairs after it (0, which skips them) |
+| `make grt`, `make route` | global route with its repair; detailed route, with `DRT_CORES` threads (12), rounds 0 to `DRT_ITERATIONS` (3, so four rounds) and `DRT_ANTENNA_ROUNDS` antenna repairs after it (0, which skips them) |
 | `make signoff` | the full sign-off run and the project's own scripts on the final netlist |
 | `make model` | the Murphi models (outside CI) |
 | `make picture PICTURE_DB=3_3_place_gp.odb` | a small PNG of a database for the run records |
