@@ -174,8 +174,11 @@ route: $(STAMPS)/route.done
 # nets that changed are routed again. The stage reads the router's filled database
 # and writes 5_route.odb, which the final stage reads, with the misses it
 # cannot mend written to its report. ECO=0 passes the routed database through
-# unchanged, and says so in the stage's report.
-ECO ?= 1
+# unchanged, and says so in the stage's report. It is the default until the
+# stage has run through on this design: in run f1 its hold buffers had the
+# detailed placer move cells all over the block, and it was stopped (run
+# record "First full pass to GDS"). ECO=1 runs it.
+ECO ?= 0
 # The ECO's router, run only when hold buffers go in, has its own cap on rounds:
 # one round, since over a route that is not clean more rounds mostly rework
 # the violations the main route left.

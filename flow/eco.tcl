@@ -237,7 +237,22 @@ if {$phase eq "apply"} {
         -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
       incr inserted
     }
+    # Only the new buffers may move in legalization: every other cell is
+    # locked around detailed_placement. Unlocked, the placer shifted cells all
+    # over the block to make room (run f1: 3,075 um in all, up to 10.5 um),
+    # which would have sent most nets back to the router.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[string match eco_hold_* [$inst getName]]} { continue }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     set touched 0
     foreach net [$block getNets] {
