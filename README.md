@@ -16,36 +16,39 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global
-placement run in CI: `.ci/run` on a clean clone of 029525a, with an empty HOME, passed 15 of 15 steps in
-58 minutes on a loaded machine, and `signoff run --early` on the placed database passed lock, placement
-(taps), sdc, constrained and exceptions in both modes. The first full pass (run r6, commit 3a01abc) routed
-globally with no overflow and timing near closure, but its detailed routing stopped converging at
-16,549 violations after three rounds and was stopped. Until a final database exists, every check that needs it stands in `signoff/pending` with
-its cause.
+placement run in CI: `.ci/run` on a clean clone of 9642f86, with an empty HOME, passed 15 of 15 steps in
+48 minutes, with `signoff run --early` on the placed database passing lock, placement (taps), sdc,
+constrained and exceptions in both modes. Run f1 (commit 9642f86 for every stage up to routing, 5ed4d3c
+for the final stage; run record "First full pass to GDS") took the full design from a clean build
+folder to a filled, routed database, its netlist and a GDS with `make grt` and `make final ECO=0`,
+in 4 h 57 min of stage time. The detailed
+route was capped at four rounds and left 709 violations; the routed timing misses setup and hold.
+The sign-off's checks on that layout, and what each left open, are in `signoff/pending`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | bench test=workload, CI on 029525a |
-| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | bench test=workload, CI on 029525a |
-| bench runs | all pass | 12 of 12 | CI on a clean clone, 029525a |
-| mutants | 85% of 30, 70% of 20 | 100% (30 of 30), 95% (19 of 20) | CI on a clean clone, 029525a |
-| the surviving mutant of the control draw | caught by a test | not caught; proved equivalent by `make mutant-proof` | CI on 029525a |
+| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | bench test=workload, CI on 9642f86 |
+| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | bench test=workload, CI on 9642f86 |
+| bench runs | all pass | 12 of 12 | CI on a clean clone, 9642f86 |
+| mutants | 85% of 30, 70% of 20 | 100% (30 of 30), 95% (19 of 20); both bars passed again | CI on a clean clone, 029525a; 9642f86 |
+| the surviving mutant of the control draw | caught by a test | not caught; proved equivalent by `make mutant-proof` | CI on 9642f86 |
 | coverage | 90% of lines and branches | 100%, 100% | signoff --only coverage, 49d1265 |
 | gate simulation, synthesized netlist | all runs pass | pass | full signoff run of the working tree of 21:53, before ce8330a |
-| standard cells | about 50,000 | 61,833 at DOMAINS = 128, the lowest accepted | synthesis, a682a08 |
-| off-list instances | none | 0 on the synthesized netlist and after the clock tree | cell-list report, CI on 029525a and run c4 |
-| SLVT share | at most 28% | 0% synthesized, 0.95% after the clock tree | cell-list report, run c4 |
+| standard cells | about 50,000 | 61,833 at DOMAINS = 128, the lowest accepted; 80,328 in the final netlist | synthesis, a682a08; cell-list report, run f1 |
+| off-list instances | none | 0 on the synthesized netlist and on the final netlist | cell-list report, CI on 9642f86 and run f1 |
+| SLVT share | at most 28% | 0% synthesized, 1.06% in the final netlist (LVT 16.97%) | cell-list report, run f1 |
 | starting utilization over the L | 53% | 53.3% | floorplan, run p3 |
 | setup at SS, placed | WNS no worse than -0.06 ns at placement | -25.3 ps (TNS -181.6 ps) | run p3, a682a08 |
-| setup at SS after the clock tree | no negative slack | +4.7 ps | run b1, d34f561 |
-| hold at SS and FF after the clock tree | no negative slack | +4.2 ps, 3,290 hold buffers | run b1, d34f561 |
-| global route overflow | none | 0 (39.6% of tracks), with less capacity on M2 to M4 and placement density 0.58 | run b1, d34f561 |
-| setup at SS, global route | no negative slack | +8.2 ps | run b1, d34f561 |
-| hold at SS and FF, global route | no negative slack | +4.0 ps after 493 hold buffers | run b1, d34f561 |
+| setup at SS after the clock tree | no negative slack | +4.7 ps | runs b1 and f1, d34f561 and 9642f86 |
+| hold at SS and FF after the clock tree | no negative slack | +4.2 ps, 3,290 hold buffers | runs b1 and f1 |
+| global route overflow | none | 0 (39.6% of tracks), with less capacity on M2 to M4 and placement density 0.58 | runs b1 and f1 |
+| setup at SS, global route | no negative slack | +8.2 ps | runs b1 and f1 |
+| hold at SS and FF, global route | no negative slack | +4.0 ps after 493 hold buffers | runs b1 and f1 |
 | clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | not judged yet; latencies 167 to 494 ps after the tree | run c7 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
-| detailed routing | no violations | 67,773, 18,827 and 16,549 after the first three of up to 64 rounds (47, 57 and 47 min at 12 threads); stopped, not converging | run r6, 3a01abc |
-| routed timing, IR drop, DRC, LVS, antennas | clean | not measured: no final database yet | open |
+| detailed routing | no violations | 709 after four rounds (52,065, 11,895, 9,742, 709; 48.8, 47.0, 34.3 and 19.0 min at 12 threads, peak 40.0 GB) | run f1, 9642f86 |
+| setup and hold at SS and FF, routed | no negative slack | setup -127.7 ps (TNS -3,247.6 ps), hold -7.8 ps in the flow's final report | run f1, 5ed4d3c |
+| routed timing, IR drop, DRC, LVS, antennas | clean | see `signoff/pending` for the sign-off's figures on run f1 | run f1 |
 | scan shift through 16 chains | every chain shifts | pass on the database after the clock tree, chains in the order by clock branch (1,509 shifts, 0 errors) | scripts/scan_shift.py, run c7 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
 
