@@ -42,3 +42,41 @@ The fourth round's drop says that the route is converging; the cap, not the rout
 Checks on the global-route database, run beside the route: ``scripts/scan_shift.py`` on
 ``5_1_grt.odb`` passed (16 chains of 1,484 to 1,485 flops, 14.8 minutes), and ``scripts/xcheck.sh``
 on its netlist passed (no control output unknown in 704 cycles after reset, 1.7 minutes).
+
+ECO stage (ECO=1, the default then). Its extraction of the filled routed database read setup WNS
++192.6 ps, TNS 0, and hold WNS -95.1 ps; no cell needed a faster flavour, and 1,170 hold endpoints
+were chosen for a buffer each (``reports/eco.txt``). By kind of endpoint::
+
+    256 u_gate.u_data_high.u_macro/wd_in     160 u_gate.u_data_low.u_macro/wd_in
+    127 u_intake.skid_data[*] D               80 u_devq.u_data_high.u_macro/wd_in
+     71 u_devq.u_data_low.u_macro/wd_in       57 u_tracker*.u_ram.u_macro/wd_in
+     55 u_classify.u_table*.u_macro/wd_in     45 u_classify.s*_data[*] D
+     ... 319 more, scan inputs (SI) and register data among them
+
+The worst (-95.1 ps, SS) runs from ``scan_in[3]`` straight to a chain head, with the input delay
+taken at the port-budget reference flop (clock arrival 200.9 ps) and the capture flop's clock at
+281.4 ps behind its own clock gate. After the 1,170 insertions the detailed placer, with nothing
+locked, moved cells all over the block (total displacement 3,075 um, up to 10.5 um), so most
+nets would have lost their wires and gone back to the router for one round. The stage was stopped
+by hand and the final stage run with ``ECO=0``, which passes the routed database on unchanged.
+``flow/eco.tcl`` now locks every cell but the new buffers around legalization (not yet run on this
+design), and ECO=0 is the default until the stage has run through here.
+
+Final stage. The flow's final report stopped with ODB-1111: it destroys every obstruction before
+writing the DEF, and the L outline's notch is held by 30 obstructions (one a layer) that OpenROAD
+marks as system-reserved. ``flow/final.tcl`` now has the destroy command pass over those, and the
+stage ran (15.7 minutes for the report with extraction, 0.5 for the GDS merge). Its figures, with
+6_final.spef read into each corner::
+
+    worst slack max -127.7     (SS)
+    worst slack min -7.8
+    tns max -3247.6
+    setup skew, clk   291.5 ps (source latency 518.5, target 243.9)
+    design area 24,433 um2, 52% utilization
+    flow IR estimate, its own sources: VDD 1.18%, VSS 0.97%
+
+The ECO stage's extraction and the final report's disagree by 320 ps on setup and 87 ps on hold
+for the same wires. The cause is not found; the sign-off's figures stand for the design.
+
+The cell-list report on ``6_final.v`` passed: 80,328 standard cells, none off the list, RVT
+81.96%, LVT 16.97%, SLVT 1.06%.
