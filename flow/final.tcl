@@ -16,3 +16,21 @@ if {[info commands ::odb::dbObstruction_destroy_any] eq ""} {
     ::odb::dbObstruction_destroy_any $obstruction
   }
 }
+
+# SUPPLY PINS OF PROTECTED CELLS
+# global_connect passes over cells marked do-not-touch (ODB-0383). The SRAM clock
+# drivers are marked at global route, so that repair leaves them as built, and
+# their VDD and VSS pins were on no net in run f1. They are released for one
+# global_connect here and marked again.
+set protected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend protected $inst
+  }
+}
+global_connect
+foreach inst $protected {
+  $inst setDoNotTouch 1
+}
+puts "global_connect: [llength $protected] do-not-touch cells connected to the supplies"

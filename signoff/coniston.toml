@@ -151,3 +151,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in layout; in functional mode scan_en is low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch of scan chain 0, between the reg_clk flops at its head and the clk flops after them: it holds the last reg_clk flop's shift data for half a cycle, so that the step into the other clock tree meets hold in shift"

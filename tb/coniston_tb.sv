@@ -377,9 +377,9 @@ module coniston_tb;
     end
     check_registered();
 
-    if (scan_out !== 16'h0) begin
-      fail($sformatf("scan_out %h", scan_out));
-    end
+    // scan_out is not judged: the interface specification (Scan) defines it only in shift mode. The
+    // RTL ties it low, but in a netlist with the chains stitched each bit shows the last flop of its
+    // chain in functional mode.
 
     // receive stream
     if (rx_valid && rx_ready) begin
