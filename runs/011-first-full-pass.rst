@@ -80,3 +80,12 @@ for the same wires. The cause is not found; the sign-off's figures stand for the
 
 The cell-list report on ``6_final.v`` passed: 80,328 standard cells, none off the list, RVT
 81.96%, LVT 16.97%, SLVT 1.06%.
+
+.. image:: 011-final-f1.png
+
+On the final database: ``make scan-shift`` passed (1,509 shifts, 380,112 stage checks, 388 output
+checks, 0 errors; 16 chains of 1,484 to 1,485 flops), ``make xcheck-final`` passed (no control output
+unknown in 704 cycles after reset), and ``make views`` wrote the GDS, the LEF of the L, the netlist,
+both SDC files and a Liberty model and SPEF for each of the slow, typical and fast corners, each
+corner in a session of its own. The slow session's clock latency for ``clk`` ran from 251.4 to
+457.7 ps.
