@@ -89,3 +89,21 @@ unknown in 704 cycles after reset), and ``make views`` wrote the GDS, the LEF of
 both SDC files and a Liberty model and SPEF for each of the slow, typical and fast corners, each
 corner in a session of its own. The slow session's clock latency for ``clk`` ran from 251.4 to
 457.7 ps.
+
+Full sign-off. ``signoff run signoff/coniston.toml -j 8 --record`` on the final database of f1 took
+54 minutes and ended SIGNOFF FAIL; ``runs/signoff.csv`` holds the figures that it recorded
+(written by that command). Passed: lock, size, design, bench, coverage, mutants and goals. Each
+failed item is a row of ``signoff/pending`` with its figure; the main ones::
+
+    slack     setup/func/SS -127.7 ps (78 endpoints); hold/func -16.9 to -18.2 ps (2 to 20);
+              hold/shift -226.5 to -363.1 ps (46 to 64)
+    clocks    port_skew/func SS 77.6 ps, TT 60.0 ps, against 58.8 ps (247 and 30 of 2,818)
+    electrical  slew: 464 pins over 320 ps at SS, worst 1.09 ns; port_buffers: 13 ports
+    routing   152 shorts, 709 router violations; drc 218 faults in 10 rules; lvs 47 shorts
+    grid      18 supply pins of the SRAM clock drivers on no net
+    gatesim   the final netlist failed every bench run on scan_out (the bench's check, since dropped)
+    power, ir not judged: their workload run failed the same way
+
+Every other failing check failed only on a pending row of the earlier list under which nothing
+failed any more (equiv, rtl, crossings, placement, macros, antenna, corners, parasitics, sdc,
+constrained, exceptions, record): those rows are gone.
