@@ -44,12 +44,16 @@ The sign-off's checks on that layout, and what each left open, are in `signoff/p
 | global route overflow | none | 0 (39.6% of tracks), with less capacity on M2 to M4 and placement density 0.58 | runs b1 and f1 |
 | setup at SS, global route | no negative slack | +8.2 ps | runs b1 and f1 |
 | hold at SS and FF, global route | no negative slack | +4.0 ps after 493 hold buffers | runs b1 and f1 |
-| clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | not judged yet; latencies 167 to 494 ps after the tree | run c7 |
+| clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | 77.6 ps at SS, 60.0 ps at TT, against 58.8 ps; 247 of 2,818 port registers over at SS | full sign-off, run f1 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
 | detailed routing | no violations | 709 after four rounds (52,065, 11,895, 9,742, 709; 48.8, 47.0, 34.3 and 19.0 min at 12 threads, peak 40.0 GB) | run f1, 9642f86 |
-| setup and hold at SS and FF, routed | no negative slack | setup -127.7 ps (TNS -3,247.6 ps), hold -7.8 ps in the flow's final report | run f1, 5ed4d3c |
-| routed timing, IR drop, DRC, LVS, antennas | clean | see `signoff/pending` for the sign-off's figures on run f1 | run f1 |
-| scan shift through 16 chains | every chain shifts | pass on the database after the clock tree, chains in the order by clock branch (1,509 shifts, 0 errors) | scripts/scan_shift.py, run c7 |
+| setup and hold at SS and FF, routed | no negative slack | setup -127.7 ps at SS (78 endpoints); hold -18.2 ps in `func`, -363.1 ps in `shift` | full sign-off, run f1 |
+| DRC, LVS | clean | 218 DRC faults in 10 rules; 47 LVS shorts | full sign-off, run f1 |
+| antennas | clean | pass | full sign-off, run f1 |
+| IR drop | at most 2.0% | not judged: the workload run on the final netlist failed on the bench's old `scan_out` check | full sign-off, run f1 |
+| gate simulation, final netlist | all runs pass | all 12 failed on the bench's old `scan_out` check | full sign-off, run f1 |
+| four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f1 |
+| scan shift through 16 chains | every chain shifts | pass on the final netlist (1,509 shifts, 380,112 stage checks, 0 errors) | `make scan-shift`, run f1 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
 
 Closed: the specification and review table; the Murphi models; the full-size RTL with DOMAINS set from the
@@ -58,39 +62,37 @@ equivalent mutant; the cell-list script and its report; the constraints for the 
 modes; the L floorplan with macro, pin and grid placement, every pin on its layer's tracks, and scan
 stitching; placed timing within 5% of the period; a designed clock tree with its own SRAM clock drivers,
 clock gates copied to their flops and scan chains ordered by clock branch; global routing without
-overflow; the ECO stage and the hand-off views target (the views tried on a database after the clock
-tree only).
+overflow; a first full pass (run f1) from a clean build to a routed, filled database, its GDS and the
+hand-off views; the scan shift of all 16 chains and the four-state reset check on the final netlist;
+one full sign-off run on that layout, with every miss in `signoff/pending`.
 
-Open, with the figures above:
+Open, with the figures of run f1's full sign-off (run record "First full pass to GDS"):
 
+- Detailed routing: 709 violations after four rounds (152 shorts by the sign-off's count), 218 DRC
+  faults (183 of them one M7 width rule, not yet traced) and 47 LVS shorts. The fourth round cut
+  9,742 to 709 in 19 minutes, so the next run lets the router go on.
+- Setup at SS misses by 127.7 ps on 78 endpoints, from the core reset's second synchronizer stage to
+  the device queue's clock-gate enables, and 464 pins break the 320 ps slew limit at SS (worst
+  1.09 ns) on that fanout. Repair after routing has not run: the ECO stage was stopped (below).
+- Hold misses by up to 18.2 ps in `func` (scan inputs to chain heads, with no port buffer on 13
+  ports) and by up to 363.1 ps in `shift` (from `csr_addr` and the CSR request into the register
+  domain).
+- Port-register clock skew: 77.6 ps at SS and 60.0 ps at TT against 58.8 ps, 247 of 2,818 port
+  registers over at SS; the host output flops arrive early.
+- The nine SRAM clock drivers' supply pins were on no net in f1, since global_connect passes over
+  do-not-touch cells; the final stage now connects them (see `signoff/pending` for whether a rerun
+  confirmed it).
+- The bench required `scan_out` to be 0, which the interface specification does not ask in
+  functional mode, so every gate-level run of the final netlist failed on it, and power and IR drop
+  were not judged. The bench no longer judges `scan_out`.
+- The ECO stage, run on f1, chose 1,170 hold endpoints at its own extraction (hold -95.1 ps, setup
+  +192.6 ps), whose figures disagree with the final report's (hold -7.8 ps, setup -127.7 ps) for
+  the same wires; the cause is not found. Its legalization moved cells all over the block, so it was
+  stopped and the final stage ran with `ECO=0`. It now locks every other cell, untried on this
+  design, and is off by default.
 - The cell count stays above the 50,000 of the requirements at the lowest accepted DOMAINS (run record
-  "First synthesis and the choice of DOMAINS").
-- Detailed routing, fill, the final database and GDS of run r6; with them every check of
-  `signoff/pending`, the cell-list and four-state reports on the final netlist, the scan shift of the
-  final netlist in the new chain order, and the IR check with the bump sources of
-  `signoff/coniston.toml`.
-- Setup at global route misses by 20.6 ps, on clock-gate enables whose gates sit beside their flops and
-  on the device queue's `head_select`. The ECO stage is meant to repair it on the extracted routed
-  database.
-- Clock latency spreads over 327 ps at SS (run c7), because the tree builder balances the gated
-  branches only coarsely. Hold is met with 2,836 buffers after the tree and 1,594 more at global
-  route. Whether the registers on port paths meet the sign-off's clock window is not yet known.
-- The tree builder's double-spacing rules are taken off every clock net before global routing, because
-  the global router counted about 26 tracks for each (run record "Clock net rules at global route").
-  The clock nets route at the default width and spacing.
-- Detailed routing is slow: the first round of r6 took 47 minutes at 12 threads and left 67,773
-  violations, two thirds of them on M2 and M3, the second 57 minutes for 18,827, and the third
-  only reached 16,549, so the run was stopped (run record "Detailed routing of r6"). The power grid
-  drops 17,199 via stacks from the M2 rails to M8 through M3 to M7, a pitch that the 2.0% drop limit
-  sets (3.4% estimated at half as many). Fewer stacks with intermediate straps, and lower global-route
-  capacity on M2 and M3, are to be judged at global route and in the first round.
-- Pin access takes 13 to 17 minutes before each global and detailed route, with the pins on their
-  tracks; its cause is not found.
-- The ECO stage swaps cells on the worst setup paths to a faster threshold flavour, which leaves every
-  wire in place, and puts a buffer on each hold endpoint that has setup slack to spare, routing only
-  the nets that changed. On the flow's small example block the swaps took setup from -737.4 to
-  -421.4 ps and one hold buffer took a forced hold miss from +0.5 to +8.6 ps with the router clean;
-  it has not yet run on this design.
+  "First synthesis and the choice of DOMAINS"): 61,833 synthesized, 80,328 in the final netlist.
+- Pin access takes 14 to 15 minutes before each global and detailed route; its cause is not found.
 - The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the connections
   between the units were read from the top level, not checked by a tool.
