@@ -69,7 +69,7 @@ one full sign-off run on that layout, with every miss in `signoff/pending`.
 Open, with the figures of run f1's full sign-off (run record "First full pass to GDS"):
 
 - Detailed routing: 709 violations after four rounds (152 shorts by the sign-off's count), 218 DRC
-  faults (183 of them M7's 0.64 um width limit, broken by the power grid's via-stack pads, which are as wide as the 1.592 um M8 straps) and 47 LVS shorts. The fourth round cut
+  faults (183 of them M7's 0.64 um width limit, broken by the power grid's via-stack pads, 1.592 um wide under the 1.6 um M8 straps) and 47 LVS shorts. The fourth round cut
   9,742 to 709 in 19 minutes, so the next run lets the router go on.
 - Setup at SS misses by 127.7 ps on 78 endpoints, from the core reset's second synchronizer stage to
   the device queue's clock-gate enables, and 464 pins break the 320 ps slew limit at SS (worst
