@@ -110,6 +110,6 @@ constrained, exceptions, record): those rows are gone.
 
 The M7 width faults, read from the sign-off's DRC window reports (271 shapes, counted once per
 window): 256 are 1.592 x 0.054 um, 11 are 1.202 x 0.054 um and 4 are 1.28 x 0.054 um. They are the
-M7 pads of the power grid's via stacks from the M2 rails to the M8 straps (the straps are 1.6 um wide, the pads 8 nm narrower
-width), and of the SRAM stacks from M4 to M8. M7 runs vertically and allows 0.64 um across. The grid
+M7 pads of the power grid's via stacks from the M2 rails to the M8 straps (the straps are 1.6 um
+wide, the pads 8 nm narrower), and of the SRAM stacks from M4 to M8. M7 runs vertically and allows 0.64 um across. The grid
 script is to keep those pads narrower (narrower stacks or straps); not yet tried.
