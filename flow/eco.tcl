@@ -24,14 +24,17 @@ set report [open $::env(ECO_REPORT) a]
 
 # EXTRACTED PARASITICS
 # One SPEF is read into each corner. Read once, the fast corner's hold came
-# out a few ps away from the sign-off's.
+# out a few ps away from the sign-off's. It is read with no -name: on run f1's
+# routed database, the same SPEF read with -name into each corner gave setup
+# +192.6 ps and hold -95.1 ps, and read without it -127.7 and -7.8 ps, as the
+# final report and (for setup) the sign-off read.
 proc extract_both_corners {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
   foreach corner {slow fast} {
-    read_spef -name $name-$corner -corner $corner $spef
+    read_spef -corner $corner $spef
   }
   file delete $spef
 }
