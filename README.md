@@ -85,11 +85,12 @@ Open, with the figures of run f1's full sign-off (run record "First full pass to
 - The bench required `scan_out` to be 0, which the interface specification does not ask in
   functional mode, so every gate-level run of the final netlist failed on it, and power and IR drop
   were not judged. The bench no longer judges `scan_out`.
-- The ECO stage, run on f1, chose 1,170 hold endpoints at its own extraction (hold -95.1 ps, setup
-  +192.6 ps), whose figures disagree with the final report's (hold -7.8 ps, setup -127.7 ps) for
-  the same wires; the cause is not found. Its legalization moved cells all over the block, so it was
-  stopped and the final stage ran with `ECO=0`. It now locks every other cell, untried on this
-  design, and is off by default.
+- The ECO stage, run on f1, chose 1,170 hold endpoints from its own timing (hold -95.1 ps, setup
+  +192.6 ps), which was wrong: it read the SPEF into each corner with `-name`, and the same SPEF read
+  without it gives the final report's -7.8 and -127.7 ps. Its legalization also moved cells all
+  over the block, so it was stopped and the final stage ran with `ECO=0`. It now reads the SPEF
+  without `-name` and locks every cell but its buffers; both changes are untried on this design, and
+  the stage is off by default.
 - The cell count stays above the 50,000 of the requirements at the lowest accepted DOMAINS (run record
   "First synthesis and the choice of DOMAINS"): 61,833 synthesized, 80,328 in the final netlist.
 - Pin access takes 14 to 15 minutes before each global and detailed route; its cause is not found.
