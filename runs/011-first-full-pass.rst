@@ -78,7 +78,8 @@ stage ran (15.7 minutes for the report with extraction, 0.5 for the GDS merge). 
 The ECO stage's timing and the final report's disagreed by 320 ps on setup and 87 ps on hold for
 the same wires. A session on the filled routed database that read the ECO's SPEF into each corner
 without ``-name`` gave -127.7 and -7.8 ps, the final report's figures; the ECO had read it with
-``-name``. ``flow/eco.tcl`` now reads it without, and its 1,170 endpoints were not real misses.
+``-name``. ``flow/eco.tcl`` now reads it without. The sign-off counts at most 20 hold misses in ``func``, not
+1,170.
 
 The cell-list report on ``6_final.v`` passed: 80,328 standard cells, none off the list, RVT
 81.96%, LVT 16.97%, SLVT 1.06%.
