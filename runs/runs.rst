@@ -220,3 +220,13 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 9,742 after round 3
      - \-
      - Detailed routing of b1
+   * - f1
+     - 9642f86 to the route, 4882b43 for the final stage
+     - final database and GDS, full sign-off
+     - -127.7
+     - -3,247.6
+     - -18.2 (func), -363.1 (shift)
+     - 0
+     - 709 router violations; 218 sign-off DRC faults
+     - 24,433
+     - First full pass to GDS
