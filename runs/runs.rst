@@ -225,7 +225,7 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - final database and GDS, full sign-off
      - -127.7
      - -3,247.6
-     - -18.2 (func), -363.1 (shift)
+     - -16.9 (func; -18.2 at FF), -363.1 (shift)
      - 0
      - 709 router violations; 218 sign-off DRC faults
      - 24,433
