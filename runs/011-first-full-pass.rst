@@ -116,3 +116,20 @@ window): 256 are 1.592 x 0.054 um, 11 are 1.202 x 0.054 um and 4 are 1.28 x 0.05
 M7 pads of the power grid's via stacks from the M2 rails to the M8 straps (the straps are 1.6 um
 wide, the pads 8 nm narrower), and of the SRAM stacks from M4 to M8. M7 runs vertically and allows 0.64 um across. The grid
 script is to keep those pads narrower (narrower stacks or straps); not yet tried.
+
+Fixes and a partial sign-off. The final stage was run again (``make final NUM_CORES=6 ECO=0``, 4882b43)
+to connect the SRAM clock drivers' supply pins (9 do-not-touch cells released for one
+global_connect); its netlist is byte for byte the one the checks above read, and its final report
+gave the same setup -127.7 ps and hold -7.8 ps. Then ``signoff run signoff/coniston.toml --only
+gatesim,power,ir,grid,structure,lvs -j 8 --out build/signoff-f1b`` (bf68061, 14 minutes; a partial
+run, not a sign-off)::
+
+    structure  pass but for its old pending row (the lockup latch now under [[allow]])
+    grid       pass but for its old pending row (supply pins connected)
+    gatesim    24 of 25: every run passes on both netlists with the bench of 4882b43
+    power      79.95 mW
+    ir         drop/VDD 3.09 %, 21.6 mV; drop/VSS 2.27 %, 15.9 mV (at most 2 %),
+               worst at u_gate.u_required.u_macro (258.9, 26.7 um); 117 VDD and 146 VSS bump points
+    lvs        47 shorts, as before
+
+The rows that nothing failed under any more were removed from ``signoff/pending``.

@@ -50,8 +50,8 @@ The sign-off's checks on that layout, and what each left open, are in `signoff/p
 | setup and hold at SS and FF, routed | no negative slack | setup -127.7 ps at SS (78 endpoints); hold -18.2 ps in `func`, -363.1 ps in `shift` | full sign-off, run f1 |
 | DRC, LVS | clean | 218 DRC faults in 10 rules; 47 LVS shorts | full sign-off, run f1 |
 | antennas | clean | pass | full sign-off, run f1 |
-| IR drop | at most 2.0% | not judged: the workload run on the final netlist failed on the bench's old `scan_out` check | full sign-off, run f1 |
-| gate simulation, final netlist | all runs pass | all 12 failed on the bench's old `scan_out` check | full sign-off, run f1 |
+| IR drop | at most 2.0% | VDD 3.09%, VSS 2.27%, worst at the `u_gate.u_required` SRAM (258.9, 26.7 um); power 79.95 mW | sign-off `--only` run on f1's final database, bf68061 |
+| gate simulation, final netlist | all runs pass | pass (12 runs, from three random starts and all ones), with the bench of 4882b43; the full run's older bench failed all 12 on `scan_out` | sign-off `--only` run on f1's final database |
 | four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f1 |
 | scan shift through 16 chains | every chain shifts | pass on the final netlist (1,509 shifts, 380,112 stage checks, 0 errors) | `make scan-shift`, run f1 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
@@ -79,12 +79,14 @@ Open, with the figures of run f1's full sign-off (run record "First full pass to
   domain).
 - Port-register clock skew: 77.6 ps at SS and 60.0 ps at TT against 58.8 ps, 247 of 2,818 port
   registers over at SS; the host output flops arrive early.
-- The nine SRAM clock drivers' supply pins were on no net in f1, since global_connect passes over
-  do-not-touch cells; the final stage now connects them (see `signoff/pending` for whether a rerun
-  confirmed it).
-- The bench required `scan_out` to be 0, which the interface specification does not ask in
-  functional mode, so every gate-level run of the final netlist failed on it, and power and IR drop
-  were not judged. The bench no longer judges `scan_out`.
+- IR drop: VDD 3.09% and VSS 2.27% against 2.0%, worst at the `u_gate.u_required` SRAM by the
+  right edge, with the NIC's bumps as sources.
+- The full sign-off run of f1 failed three checks that a later `--only` run on the same final
+  database passed, after three fixes: the nine SRAM clock drivers' supply pins were on no net
+  (global_connect passes over do-not-touch cells; the final stage now connects them), the scan
+  lockup latch was not listed under `[[allow]]`, and the bench required `scan_out` to be 0, which
+  the interface specification does not ask in functional mode, so every gate-level run of the final
+  netlist failed and power and IR drop went unjudged. A full run with all three has not been made.
 - The ECO stage, run on f1, chose 1,170 hold endpoints from its own timing (hold -95.1 ps, setup
   +192.6 ps), which was wrong: it read the SPEF into each corner with `-name`, and the same SPEF read
   without it gives the final report's -7.8 and -127.7 ps. Its legalization also moved cells all
