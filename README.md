@@ -72,8 +72,9 @@ Open, with the figures of run f1's full sign-off (run record "First full pass to
   faults (183 of them M7's 0.64 um width limit, broken by the power grid's via-stack pads, 1.592 um wide under the 1.6 um M8 straps) and 47 LVS shorts. The fourth round cut
   9,742 to 709 in 19 minutes, so the next run lets the router go on.
 - Setup at SS misses by 127.7 ps on 78 endpoints, from the core reset's second synchronizer stage to
-  the device queue's clock-gate enables, and 464 pins break the 320 ps slew limit at SS (worst
-  1.09 ns) on that fanout. Repair after routing has not run: the ECO stage was stopped (below).
+  the device queue's clock-gate enables, and 464 pins break the 320 ps slew limit at SS: the worst
+  (1.09 ns) on a net of 36 loads that one NAND2x1 drives (67.7 fF against 46.08 fF), and at TT and
+  FF the clock-gate enables. Repair after routing has not run: the ECO stage was stopped (below).
 - Hold misses by up to 18.2 ps in `func` (scan inputs to chain heads, with no port buffer on 13
   ports) and by up to 363.1 ps in `shift` (from `csr_addr` and the CSR request into the register
   domain).
