@@ -101,6 +101,11 @@ Open, with the figures of run f1's full sign-off (run record "First full pass to
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the connections
   between the units were read from the top level, not checked by a tool.
 
+Next, in one run from the global-route database of f1 where the inputs allow: the detailed route
+left to converge; the ECO stage with its two fixes, extended to the slew and capacitance misses; and,
+in a run from the floorplan, power-grid stacks whose M7 pads stay within 0.64 um, buffers on the scan
+inputs, and the shift-mode hold paths from the CSR port.
+
 RTL freeze: commit a682a08 holds the RTL that these runs used (DOMAINS = 128, 61,833 synthesized
 cells, outline 267.3 x 178.2 um with the notch from (160.38, 98.01), 53.3% starting utilization over
 the L). Later RTL changes need a reason from a report, a review or a failing test. None was made.
