@@ -16,8 +16,8 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through global
-placement run in CI: `.ci/run` on clean clones of 9642f86 and 4882b43, with an empty HOME, passed 15 of
-15 steps in 48 and 39 minutes, with `signoff run --early` on the placed database passing lock, placement (taps), sdc,
+placement run in CI: `.ci/run` on clean clones of 9642f86, 4882b43 and bf68061, with an empty HOME, passed
+15 of 15 steps each (48, 39 and 36 minutes), with `signoff run --early` on the placed database passing lock, placement (taps), sdc,
 constrained and exceptions in both modes. Run f1 (commit 9642f86 for every stage up to routing, 4882b43
 for the final stage; run record "First full pass to GDS") took the full design from a clean build
 folder to a filled, routed database, its netlist and a GDS with `make grt` and `make final ECO=0`,
