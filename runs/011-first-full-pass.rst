@@ -58,7 +58,7 @@ taken at the port-budget reference flop (clock arrival 200.9 ps) and the capture
 281.4 ps behind its own clock gate. After the 1,170 insertions the detailed placer, with nothing
 locked, moved cells all over the block (total displacement 3,075 um, up to 10.5 um), so most
 nets would have lost their wires and gone back to the router for one round. The stage was stopped
-by hand and the final stage run with ``ECO=0``, which passes the routed database on unchanged.
+and the final stage run with ``ECO=0``, which passes the routed database on unchanged.
 ``flow/eco.tcl`` now locks every cell but the new buffers around legalization (not yet run on this
 design), and ECO=0 is the default until the stage has run through here.
 
@@ -76,7 +76,7 @@ stage ran (15.7 minutes for the report with extraction, 0.5 for the GDS merge). 
     flow IR estimate, its own sources: VDD 1.18%, VSS 0.97%
 
 The ECO stage's timing and the final report's disagreed by 320 ps on setup and 87 ps on hold for
-the same wires. A session on the filled routed database that read the ECO's SPEF into each corner
+the same wires. An openroad session on the filled routed database that read the ECO's SPEF into each corner
 without ``-name`` gave -127.7 and -7.8 ps, the final report's figures; the ECO had read it with
 ``-name``. ``flow/eco.tcl`` now reads it without. The sign-off counts at most 20 hold misses in ``func``, not
 1,170.
