@@ -50,7 +50,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 2.4 mW through the bars to three stacks of each net. Over each macro, M5 straps a pair every 1.08 um
 # tap every bar at most 0.54 um from a cut, and M6 straps a pair every 1.62 um collect them to the M8
 # straps, so no bar or strap carries the macro's current further than about 3 um.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256 fakeram7_256x34 fakeram7_64x28} -halo {1 1 1 1}
+# The grid ends at the macro's edge (no halo). With a 1 um halo, run f2's router kept five M6 shorts
+# and spacing faults from round 23 to round 53 in front of the device-buffer macro's pins, all against
+# the ends of the macro grid's M6 straps 1 um outside the edge, and global route had crowded the
+# completion-entry macros' pin edges the same way; the core grid's straps, 5.4 um apart, reach the edge
+# instead.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256 fakeram7_256x34 fakeram7_64x28} -halo {0 0 0 0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.096 -pitch 1.62 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
