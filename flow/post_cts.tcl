@@ -63,6 +63,11 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# PORT REGISTERS
+# Early port registers go onto delay buffers, before the scan order reads the leaf nets.
+source $::env(PROJECT_DIR)/flow/cts_port_balance.tcl
+estimate_parasitics -placement
+
 # SCAN ORDER
 # The chains move onto the tree's branches before hold is repaired.
 source $::env(PROJECT_DIR)/flow/scan_order.tcl
