@@ -182,9 +182,13 @@ ECO ?= 0
 # The ECO's router has its own cap on rounds. The main route now runs to no
 # violation, so the ECO's router may too, up to the flow's cap.
 ECO_DRT_ITERATIONS ?= 64
+# The ECO's detailed route is tried again, with more nets' wires taken off,
+# while it stops on a pin without access point (flow/eco.tcl, route phase),
+# up to this many attempts in all.
+ECO_ROUTE_ATTEMPTS ?= 4
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
@@ -192,9 +196,16 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 		cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
 		printf 'ECO skipped (ECO=0): the routed database passes unchanged\nECO DONE\n' > $(REPORTS)/eco.txt; \
 	else \
-		for phase in choose apply check; do \
-			$(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$phase \
-				ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) || exit 1; \
+		for phase in choose apply route check; do \
+			if [ $$phase = route ]; then rm -f $(RESULTS)/eco_route_retry.txt; fi; \
+			attempt=1; \
+			until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_$$phase$$attempt ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt \
+				ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
+				tail -n 1 $(REPORTS)/eco.txt | grep -q "goes on the retry list$$" || exit 1; \
+				attempt=$$((attempt + 1)); \
+				[ $$attempt -le $(ECO_ROUTE_ATTEMPTS) ] || { echo "ECO route: $(ECO_ROUTE_ATTEMPTS) attempts stopped on a pin without access point"; exit 1; }; \
+			done; \
 		done; \
 	fi
 	cat $(REPORTS)/eco.txt

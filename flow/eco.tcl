@@ -1,8 +1,12 @@
-# ECO on the routed database, in three sessions (ECO_PHASE):
+# ECO on the routed database, in four sessions (ECO_PHASE):
 #   choose  reads the filled routed database, extracts it, and chooses the
 #           threshold swaps and the hold endpoints that need a buffer;
 #   apply   reads the same database afresh, makes the swaps, inserts the hold
-#           buffers, routes the changed nets and writes 5_route.odb;
+#           buffers, legalizes, takes the wires off the changed nets, routes
+#           them globally and writes 5_4_eco_edit.odb;
+#   route   routes 5_4_eco_edit.odb in detail and writes 5_route.odb; the
+#           Makefile runs it again while it stops on a pin without access
+#           point (below);
 #   check   extracts 5_route.odb and reports what is left.
 # Extraction is kept out of the session that routes: on the flow's small
 # example block, detailed_route after extract_parasitics in one session
@@ -13,6 +17,8 @@ set swaps_file [file join $::env(RESULTS_DIR) eco_swaps.txt]
 set hold_file [file join $::env(RESULTS_DIR) eco_hold.txt]
 if {$phase eq "check"} {
   load_design 5_route.odb 5_route.sdc
+} elseif {$phase eq "route"} {
+  load_design 5_4_eco_edit.odb 5_route.sdc
 } else {
   load_design 5_3_fillcell.odb 5_route.sdc
 }
@@ -290,15 +296,63 @@ if {$phase eq "apply"} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_ITERATIONS) \
-    -verbose 1
+  puts $report "apply: $inserted hold buffers ($hold_buffer), $touched nets to route again"
+  write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+}
+
+if {$phase eq "route"} {
+  # A detailed route after an edit can stop with DRT-1231, a pin without an
+  # access point, on a net that no edit touched, whose kept wire blocks the
+  # pin's access (seen on this kit). Each such stop names the pin: its
+  # instance goes on a list, and the next attempt, from the same edited
+  # database, also takes the wires off every net of the listed instances.
+  # Their guides stay, so the router can route them again.
+  set retry_file [file join $::env(RESULTS_DIR) eco_route_retry.txt]
+  set retry {}
+  if {[file exists $retry_file]} {
+    set in [open $retry_file r]
+    set retry [lsearch -all -inline -not [split [read $in] \n] {}]
+    close $in
+  }
+  set cleared 0
+  foreach name $retry {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 971 "ECO route retry: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  puts $report "route: attempt with [llength $retry] instances' nets cleared as well ($cleared wires)"
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+      -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1} message]} {
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      puts $report "route: detailed_route stopped: [lindex [split $message \n] 0]"
+      close $report
+      utl::error FLW 972 "detailed_route stopped: $message"
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set out [open $retry_file a]
+    puts $out $inst_name
+    close $out
+    puts $report "route: DRT-1231 on $pin_name; $inst_name goes on the retry list"
+    close $report
+    exit 3
+  }
   if {![design_is_routed]} {
     utl::error FLW 970 "unrouted nets after the ECO"
   }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-  puts $report "apply: $inserted hold buffers ($hold_buffer), $touched nets routed again"
+  puts $report "route: routed"
   write_db $::env(RESULTS_DIR)/5_route.odb
 }
 
