@@ -256,3 +256,20 @@ Makefile target.
      - The grid climbs one layer pair at a time through M5 and M6 pairs to 0.544 µm M8 straps, and a
        macro grid taps every M4 bar every 1.08 µm (*Coniston-CIS design plan*, Power grid).
      - Sign-off ``ir`` and ``drc`` on the final database of run f2.
+   * - D8
+     - The macro grid reached 1 µm beyond each SRAM (a halo of 1 µm), so its M5 and M6 strap pairs and
+       their ends stood in the strip in front of each pin edge. Run f2's router kept five M6 faults
+       there, in front of the device-buffer macro's pins, from round 23 to round 53, and global route
+       had crowded the completion-entry macros' pin edges.
+     - Blocks routing
+     - The macro grid ends at the macro's edge; the core grid's pairs, 5.4 µm apart, reach the edge
+       (*Coniston-CIS design plan*, Power grid).
+     - Detailed route of run f3 to no violation; sign-off ``ir`` on its final database.
+   * - D9
+     - The tree builder left the port registers early as a group, behind leaf clock gates of the
+       intake and host-output units: in run f1, 247 of 2,818 arrived more than 5% of the period
+       ahead of the mean at SS.
+     - Blocks the clock sign-off (port skew)
+     - Early port registers get delay buffers on their leaf nets after the tree (*Coniston-CIS design
+       plan*, clk tree).
+     - Sign-off ``clocks`` on the final database of run f3; ``make clock-groups`` at each corner.

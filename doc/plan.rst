@@ -376,7 +376,7 @@ Clocks and constraints
 
 Setup is judged at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV and 10% more on the
 typical-only macros. The shift mode holds ``scan_mode`` and ``scan_en`` at 1 and the functional mode at
-0. Port delays count from the mean clock arrival at the port registers.
+0. Port delays count from the mean clock arrival of all registers of the port's clock.
 
 Crossings between ``clk`` and ``reg_clk`` are bounded by ``set_max_delay`` with the hold path false, and
 never cut by clock groups. The crossings are the registered request into its synchronizer, the captured
@@ -398,6 +398,12 @@ They are kit ICGs behind ``coniston_clock_gate``, with the test enable on ``scan
 The class-table hold register sits outside the stage gates. Clock-pin slew must stay within 60 ps at
 the typical corner, and the registers at the ports must sit within 5% of the period (59 ps) of the mean
 clock arrival.
+
+The tree builder balances the gated branches against the ungated ones only coarsely: in run f1 the
+port registers arrived from 77.6 ps early to 40.9 ps late at SS, the earliest behind leaf gates of
+the intake and host-output units. After the tree, each leaf net whose port registers arrive more
+than half the bound (29.4 ps) ahead of the mean at SS gives them a delay buffer of their own, and the
+arrivals are measured again, for up to four rounds. Late registers are reported, not moved.
 
 SRAM clock drivers
 ------------------
@@ -445,7 +451,10 @@ for signals, and M8 and M9 carry no signal at all.
   is built with 0.544 µm M8 straps. M8 carries no signal, and the final stage widens each M8 strap to
   1.6 µm on its centre line, over the pads. M9 straps are 1.6 µm wide.
 - Over each SRAM a macro grid adds M5 pairs every 1.08 µm, which tap each M4 supply bar every 1.08 µm,
-  and M6 pairs every 1.62 µm, which carry the current to the M8 straps above.
+  and M6 pairs every 1.62 µm, which carry the current to the M8 straps above. The macro grid ends at
+  the macro's edge, so the strip in front of each pin edge keeps the core grid's pitch: with a 1 µm
+  halo the M6 strap ends stood in front of the pins, and the router could not clear five faults
+  there (run f2).
 
 The NIC feeds each supply from bumps 50 µm apart on each rail. Sign-off's power sources are placed at
 those bump sites. Static drop must stay within the specification's 2% per rail, with 3 mW per SRAM.

@@ -18,13 +18,13 @@
 # a pin with a setup check, or that starts a path to a data output of them, as the sign-off's clock
 # check and scripts/clock_groups.tcl count them.
 
-set port_balance_clock clk
-set port_balance_corner slow
-set port_balance_cell BUFx4f_ASAP7_75t_L
-set port_balance_rounds 4
-set port_balance_period [get_property [get_clocks $port_balance_clock] period]
-set port_balance_bound [expr {0.05 * $port_balance_period}]
-set port_balance_target [expr {0.5 * $port_balance_bound}]
+set ::port_balance_clock clk
+set ::port_balance_corner slow
+set ::port_balance_cell BUFx4f_ASAP7_75t_L
+set ::port_balance_rounds 4
+set ::port_balance_period [get_property [get_clocks $::port_balance_clock] period]
+set ::port_balance_bound [expr {0.05 * $::port_balance_period}]
+set ::port_balance_target [expr {0.5 * $::port_balance_bound}]
 
 # Clock pins of the port registers, as a dict of instance name to 1.
 proc port_balance_registers {} {
@@ -103,21 +103,21 @@ proc port_balance_report {label arrivals registers} {
   return $mean
 }
 
-set port_balance_members [port_balance_registers]
-if {![dict size $port_balance_members]} {
+set ::port_balance_members [port_balance_registers]
+if {![dict size $::port_balance_members]} {
   utl::error FLW 983 "no port register found"
 }
-set port_balance_inserted 0
+set ::port_balance_inserted 0
 set block [ord::get_db_block]
-for {set round 1} {$round <= $port_balance_rounds} {incr round} {
+for {set round 1} {$round <= $::port_balance_rounds} {incr round} {
   set arrivals [port_balance_arrivals]
-  set mean [port_balance_report "before round $round" $arrivals $port_balance_members]
+  set mean [port_balance_report "before round $round" $arrivals $::port_balance_members]
   # Early port registers by leaf net
   set groups {}
-  dict for {name one} $port_balance_members {
+  dict for {name one} $::port_balance_members {
     if {![dict exists $arrivals $name]} continue
     lassign [dict get $arrivals $name] arrival pin
-    if {$arrival - $mean >= -$port_balance_target} continue
+    if {$arrival - $mean >= -$::port_balance_target} continue
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
   }
   if {![dict size $groups]} break
@@ -131,11 +131,11 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     }
     set count [llength $pins]
     set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-    insert_buffer -buffer_cell $port_balance_cell -load_pins $pins -location $location \
-      -buffer_name port_balance_$port_balance_inserted -net_name port_balance_net_$port_balance_inserted
-    incr port_balance_inserted
+    insert_buffer -buffer_cell $::port_balance_cell -load_pins $pins -location $location \
+      -buffer_name port_balance_$::port_balance_inserted -net_name port_balance_net_$::port_balance_inserted
+    incr ::port_balance_inserted
   }
   utl::info FLW 984 "port balance round $round: [dict size $groups] leaf nets given a delay buffer"
   estimate_parasitics -placement
 }
-port_balance_report "after $port_balance_inserted buffers" [port_balance_arrivals] $port_balance_members
+port_balance_report "after $::port_balance_inserted buffers" [port_balance_arrivals] $::port_balance_members
