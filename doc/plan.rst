@@ -385,6 +385,20 @@ synchronizer and the reset synchronizers. The captured fields have at least one 
 the 4.0 ns port delay, plus the two synchronizer cycles, before they are used, so the bound has ample
 room.
 
+In shift mode both clocks pulse in phase and the timer checks hold between them. Run f1 missed it by
+up to 363.1 ps on two kinds of path, and neither is live in shift:
+
+- ``csr_addr`` and ``csr_wdata`` into ``u_csr.access_addr`` and ``u_csr.access_wdata``, and
+- ``u_csr.request`` into ``u_csr.u_request_sync.first_stage``.
+
+All the capturing flops are SDFH scan flops on the chains, and in shift ``scan_en`` selects their SI
+input, so what reaches D is not captured. The timer still checks D, because the kit's SDFH models
+carry an unconditional hold check on D beside the ones conditioned on SE low. The misses came from
+the insertion delays, not from the logic: the ``reg_clk`` tree was two buffers deep (about 45 ps at
+SS) against about 440 ps on ``clk``. The flow pads ``reg_clk`` at its port with a chain of clock
+buffers to ``clk``'s mean arrival at SS (22 buffers in run f2, 404.1 ps against 411.5 ps), keeps
+these hold checks in its own SDC so that repair meets them, and adds no exception.
+
 clk tree
 --------
 
