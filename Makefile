@@ -54,7 +54,7 @@ FLOW_TCL = $(wildcard flow/*.tcl)
 PLACE_TCL = $(wildcard flow/scan_stitch.tcl flow/place*.tcl)
 CTS_TCL = flow/post_cts.tcl flow/scan_order.tcl $(wildcard flow/cts*.tcl)
 ROUTE_TCL = $(wildcard flow/route*.tcl flow/grt*.tcl flow/antenna*.tcl)
-ECO_TCL = flow/eco.tcl flow/layer_rc.tcl
+ECO_TCL = $(wildcard flow/eco*.tcl) flow/layer_rc.tcl
 FINAL_TCL = $(wildcard flow/final*.tcl flow/layer_rc.tcl)
 FLOORPLAN_TCL = $(filter-out $(PLACE_TCL) $(CTS_TCL) $(ROUTE_TCL) $(ECO_TCL) $(FINAL_TCL),$(FLOW_TCL))
 # The views' SDC is read by no stage, so it stays out of the stage hashes.

@@ -15,6 +15,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set phase $::env(ECO_PHASE)
 set swaps_file [file join $::env(RESULTS_DIR) eco_swaps.txt]
 set hold_file [file join $::env(RESULTS_DIR) eco_hold.txt]
+set clock_file [file join $::env(RESULTS_DIR) eco_clock.txt]
+# The sign-off's arrival measure (also read by the SDC), and the port-register balance.
+source /opt/signoff/sdc.tcl
+source $::env(PROJECT_DIR)/flow/eco_port_balance.tcl
 if {$phase eq "check"} {
   load_design 5_route.odb 5_route.sdc
 } elseif {$phase eq "route"} {
@@ -201,6 +205,9 @@ if {$phase eq "choose"} {
   close $out
   puts $report "hold: [llength $endpoints] endpoints under $hold_target_ps ps, [llength $chosen] to buffer,\
  $skipped left for lack of setup slack or at a port"
+
+  # PORT REGISTERS
+  puts $report [eco_balance_choose $clock_file]
 }
 
 if {$phase eq "apply"} {
@@ -257,13 +264,23 @@ if {$phase eq "apply"} {
   set electrical_after [sta::max_slew_violation_count]
   puts $report "apply: slew violations on global routes $electrical_before before repair_design, $electrical_after after"
 
-  set hold_buffer BUFx2_ASAP7_75t_R
-  set inserted 0
-  foreach pin_name $chosen {
-    insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_pins $pin_name]] \
-      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-    incr inserted
-  }
+  # The flow's constraints are the functional mode's, with scan_mode and scan_en held at 0, and
+  # repair leaves a net alone whose driver is constant there. The core reset's bypass is such a net:
+  # a NAND2x1 of the reset input and scan_mode drives 35 domain-state reset gates, constant in
+  # functional mode and live in shift mode, where the sign-off found 1.09 ns of slew on it (run f1)
+  # and global route 0.96 ns (run f3). Slew and capacitance are repaired once more with both pins
+  # held at 1, as the shift mode holds them, and the functional case is restored.
+  set_case_analysis 1 [get_ports scan_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  set shift_before [sta::max_slew_violation_count]
+  repair_design {*}$repair_design_args
+  set shift_after [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  estimate_parasitics -global_routing
+  puts $report "apply: slew violations in shift mode's case $shift_before before repair_design, $shift_after after"
+
   # Only new and resized cells may move in legalization: every other cell is
   # locked around detailed_placement. Unlocked, the placer shifted cells all
   # over the block to make room (run f1: 3,075 um in all, up to 10.5 um),
@@ -277,6 +294,22 @@ if {$phase eq "apply"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  # insert_buffer legalizes each new buffer at once, which needs the detailed
+  # placer set up: before it had run in the session, insert_buffer stopped
+  # with a floating-point exception (pointOffMacro). So the repair's cells are
+  # legalized first, then the delay and hold buffers go in, then everything
+  # new is legalized again.
+  detailed_placement
+  set balance_buffers [eco_balance_apply $clock_file]
+  puts $report "apply: $balance_buffers delay buffers ahead of early port registers"
+
+  set hold_buffer BUFx2_ASAP7_75t_R
+  set inserted 0
+  foreach pin_name $chosen {
+    insert_buffer -buffer_cell $hold_buffer -load_pins [list [get_pins $pin_name]] \
+      -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    incr inserted
   }
   detailed_placement
   foreach inst $locked {
