@@ -86,3 +86,30 @@ domain-state registers' reset gates. The net is constant in the functional mode 
 constraints hold (``scan_mode`` at 0) and live in shift mode, and no repair step buffered it. The
 ECO stage now repairs slew and capacitance a second time with ``scan_mode`` and ``scan_en`` held at
 1, as the shift mode holds them.
+
+Detailed route
+==============
+
+``make route NUM_CORES=10 SYNTH_CORES=10`` (12 router threads, ``DRT_ITERATIONS`` 64) started at
+06:12. Violations by round, from the router's log::
+
+    round      0       1       2       3     4     5     6     7     8    9 to 16     17 to 26   27 to 54
+    f3         51,806  12,004  10,504  835   253   192   123   121   51   42 to 21    48 to 6    4 (7 once)
+    minutes    31.3    34.0    25.9    13.4  3.4   1.9   2.2   2.3   2.3  about 3 each
+    f2         50,554  11,252  10,569  870   264   106   75    71    71   26 to 5     5          5
+
+The route had not ended when the session closed (round 55 running, 11:45), so f3 has no routed
+database, and the ECO stage (with its new phases), the final stage and the sign-off did not run on
+it. The last per-round report (round 50) holds four faults: three on M6 at x = 85.7 to 86.3 um in
+front of the device-buffer macro ``u_devq.u_data_low`` (two shorts between ``u_devq.data_low``
+nets, one spacing fault against VSS at x = 85.98 um), and one M3 spacing fault against the
+completion-entry macro ``u_gate.u_data_low`` at x = 187.8 um.
+
+Removing the macro grid's halo did not clear the device-buffer pin edge. The macro spans x = 53.22
+to 86.47 um with its pins on the east edge; over it the macro grid's M6 pairs (every 1.62 um) end
+at x = 85.98 (VSS) and 86.172 um (VDD), 0.3 to 0.5 um from the pin edge, so each pin net that drops
+from M6 or M5 to its M4 pin meets a strap end and its end-of-line rules there. The cause is the
+macro grid reaching the pin edge at all, not its halo. The next grid stops the macro grid's M5 and
+M6 straps, and the vias below M8, a clearance short of each macro's pin edge; a script for that was
+written but its first floorplan test stopped with an error before it was read, so it is not in the
+flow.

@@ -240,3 +240,13 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - \-
      - \-
      - Power grid from a drop analysis
+   * - f3
+     - ff67b01 to 70d875f
+     - detailed route, not ended (4 violations from round 27 to round 54)
+     - -51.5 at global route
+     - -1,299 at global route
+     - +3.5 at global route
+     - 0
+     - \-
+     - \-
+     - Macro pin edges, port skew and the ECO

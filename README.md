@@ -17,15 +17,17 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 
 The design is **not signed off**. Run f1 (commits 9642f86 to bf68061, run record "First full pass to
 GDS") took the design to a routed GDS and one full sign-off run, SIGNOFF FAIL, with every miss in
-`signoff/pending`. Run f2 (from 8633b49; run record "Power grid from a drop analysis") rebuilds the
-block from synthesis with a new power grid, port buffers, repair after the clock tree and a padded
-`reg_clk` tree, and routes to convergence; its figures below name it. Where a row still names f1,
-f2 has not yet measured it.
+`signoff/pending`. Run f2 (8633b49 to 19c19b7; run record "Power grid from a drop analysis") and run
+f3 (ff67b01 to 70d875f; run record "Macro pin edges, port skew and the ECO") rebuilt the block with a
+new power grid, port buffers, repair after the clock tree, a padded `reg_clk` tree and (f3) port
+registers balanced after the tree. Neither detailed route ended: both held a few faults at the
+device-buffer macro's pin edge (f3: 4 from round 27 to round 54), so no sign-off has run on either
+and every sign-off figure below and in `signoff/pending` is still f1's. Figures are from the README's
+commit unless a row names another.
 
-CI: `.ci/run` on a clean clone of f04cdf0 with an empty HOME passed 14 of 14 steps in 27.6 minutes
-(a67a8eb: 28 minutes; 36 to 48 before), with coverage among the sign-off checks, and those checks,
-the mutant proof and the early sign-off running beside the flow steps. Synthesis (3 minutes) and
-global placement (17 to 19 minutes at 8 threads, floorplan included) are most of it.
+CI: at the last landing (226599c) `.ci/run` passed in 1,279 s (21.3 minutes); on a clean clone of
+f04cdf0 it passed 14 of 14 steps in 27.6 minutes with a route running beside it. Global placement
+(13.7 minutes at 10 threads in f3) is most of it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -42,19 +44,21 @@ global placement (17 to 19 minutes at 8 threads, floorplan included) are most of
 | starting utilization over the L | 53% | 53.3% | floorplan, run p3 |
 | die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 47,632.9 (267.3 x 178.2 um), by the outline's definition; not yet judged by the sign-off's goals check | `flow/floorplan.mk` |
 | setup at SS, placed | WNS no worse than -0.06 ns at placement | -25.3 ps (TNS -181.6 ps) | run p3, a682a08 |
-| setup at SS after the clock tree | no negative slack | -7.4 ps (f1: +4.7 ps) | run f2, 0a8bd1a |
-| hold at SS and FF after the clock tree | no negative slack | +3.9 ps, 3,397 hold buffers (f1: +4.2 ps, 3,290) | run f2, 0a8bd1a |
-| global route overflow | none | 0 after ten extra rounds (39.8% of tracks); with f1's capacities 93 gcells stayed congested | run f2, 19c19b7 |
-| setup at SS, global route | no negative slack | -16.5 ps, TNS -404 ps (f1: +8.2 ps) | run f2, 19c19b7 |
-| hold at SS and FF, global route | no negative slack | -13.8 ps at FF on a scan input (f1: +4.0 ps) | run f2, 19c19b7 |
+| setup at SS after the clock tree | no negative slack | +5.9 ps (f2: -7.4 ps, f1: +4.7 ps) | run f3, 37c8b05 |
+| hold at SS and FF after the clock tree | no negative slack | -0.9 ps, 3,760 hold buffers (f2: +3.9 ps, 3,397) | run f3, 37c8b05 |
+| port registers after the tree (own measure, placement parasitics) | within 58.8 ps of the mean | -33.2 to +40.7 ps with 177 delay buffers (-71.5 to +42.0 before, 304 beyond) | run f3, 37c8b05 |
+| port registers at global route (own measure) | within 58.8 ps of the mean | -39.2 to +57.9 ps of 424.8 ps | run f3, 37c8b05 |
+| global route overflow | none | 0 (40.1% of tracks) | run f3, 37c8b05 |
+| setup at SS, global route | no negative slack | -51.5 ps, TNS -1,299 ps, `dev_ready` into `u_devq.head_select` (f2: -16.5 ps) | run f3, 37c8b05 |
+| hold at SS and FF, global route | no negative slack | +3.5 ps (f2: -13.8 ps) | run f3, 37c8b05 |
 | clock skew at SS | registers on port paths within 5% of the period or 30 ps of the mean | 77.6 ps at SS, 60.0 ps at TT, against 58.8 ps; 247 of 2,818 port registers over at SS | full sign-off, run f1 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
-| detailed routing | no violations | f2 not ended: 5 violations, all on M6, from round 23 to round 51, which ran over 40 minutes on one thread (50,554, 11,252, 10,569, 870, 264, ... 5); f1 stopped at its cap of four rounds with 709 | run f2, 19c19b7 (run f1, 9642f86) |
+| detailed routing | no violations | f3 not ended: 4 violations from round 27 to round 54 (51,806, 12,004, 10,504, 835, 253, ... 4), three on M6 at the device-buffer pin edge; f2 held 5 there; f1 stopped at its cap of four rounds with 709 | run f3, 37c8b05 (f2, 19c19b7; f1, 9642f86) |
 | setup and hold at SS and FF, routed | no negative slack | setup -127.7 ps at SS (78 endpoints); hold -18.2 ps in `func`, -363.1 ps in `shift` | full sign-off, run f1 |
 | DRC, LVS | clean | 218 DRC faults in 10 rules; 47 LVS shorts | full sign-off, run f1 |
 | antennas | clean | pass | full sign-off, run f1 |
 | IR drop | at most 2.0% | VDD 3.09%, VSS 2.27%, worst at the `u_gate.u_required` SRAM (258.9, 26.7 um); power 79.95 mW | sign-off `--only` run on f1's final database, bf68061 |
-| IR drop, own estimate before routing | at most 2.0% | VDD 1.64% (11.5 mV), VSS 13.1 mV (1.87%), 3 mW per SRAM, with the M8 straps widened | `make drop-estimate` on f2's placed database (run record "Power grid from a drop analysis") |
+| IR drop, own estimate before routing | at most 2.0% | f3, M8 as built (0.544 um): VDD 14.1 mV (2.02%), VSS 12.4 mV (1.78%); f2 with the M8 straps widened as the final stage does: VDD 11.5 mV (1.64%), VSS 13.1 mV (1.87%); 3 mW per SRAM | `make drop-estimate` on the placed databases of f3 and f2 |
 | gate simulation, final netlist | all runs pass | pass (12 runs, from three random starts and all ones), with the bench of 4882b43; the full run's older bench failed all 12 on `scan_out` | sign-off `--only` run on f1's final database |
 | four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f1 |
 | scan shift through 16 chains | every chain shifts | pass on the final netlist (1,509 shifts, 380,112 stage checks, 0 errors) | `make scan-shift`, run f1 |
@@ -74,21 +78,30 @@ a power grid whose M7 pads stay within M7's width rule, held by the floorplan ch
 
 Open:
 
-- Run f2 is not finished. Its detailed route held 5 violations, all on M6, from round 23 to
-  round 51, which then ran over 40 minutes on one thread; the ECO stage, the final stage and the
-  sign-off on f2 have not run, so every sign-off figure in the table and in `signoff/pending` is
-  still run f1's.
-- Timing: f2 reached global route with setup -16.5 ps and hold -13.8 ps (f1: +8.2 and +4.0), so
-  the ECO stage has to close them. f1's sign-off misses (setup -127.7 ps behind a slewed reset net,
+- Routing: neither f2's nor f3's detailed route ended. Both held faults in front of the
+  device-buffer macro's east pin edge, where the macro grid's M6 straps end 0.3 to 0.5 um from the
+  pins (f3: 4 violations from round 27 to round 54; removing the grid's 1 um halo did not clear
+  it). No routed database, ECO run, final database or sign-off exists for either, so every
+  sign-off figure is still run f1's. Next: stop the macro grid's M5 and M6 straps a clearance short
+  of each pin edge (a script was written; its first floorplan test stopped with an error and it is
+  not in the flow).
+- ECO stage: now repairs slew a second time in the shift mode's case (on f3's global-route
+  database the reset-bypass net `_30981_`, 35 loads on one NAND2x1, went from 0.96 ns to no miss;
+  36 slew misses to 0), balances early port registers on routed parasitics (20 buffers on f3's
+  global-route database, earliest -39.2 to -31.5 ps), and retries its detailed route on DRT-1231.
+  Tested piecewise on f3's global-route database only; never run end to end, so `ECO` stays 0 by
+  default.
+- Port-register skew: the tree step now balances the early side (f3: 304 registers beyond the
+  bound before, none after, on placement parasitics), but at global route the late side reached
+  +57.9 ps of the 58.8 ps bound; nothing moves late registers yet.
+- Timing: f3 reached global route with setup -51.5 ps (TNS -1,299 ps) on `dev_ready` into
+  `u_devq.head_select` through a 47-load buffer, and hold +3.5 ps (f2: -16.5 and -13.8 ps). f1's sign-off misses (setup -127.7 ps behind a slewed reset net,
   hold -18.2 ps in `func` and -363.1 ps in `shift`) have their causes fixed in f2's flow (repair
   after the tree, port buffers, a `reg_clk` tree padded to `clk`'s mean arrival), not yet judged.
 - Electrical: f1 had 464 slew misses and 13 unbuffered ports. f2 adds 34 port buffers and repairs
   slew after the tree (198 misses there) and at global route (220); not yet judged by sign-off.
 - IR drop: f1 missed (VDD 3.09%, VSS 2.27%). The new grid estimates 1.64% (VDD) and 1.87% (VSS)
   with the M8 straps widened by the final stage, by the project's own estimate, not the sign-off's.
-- Port-register skew: f1 77.6 ps at SS against 58.8 ps. The clock-group report shows the port
-  registers arriving 16.7 ps early as a group against the mean of all 23,757 `clk` registers, the
-  earliest behind a few clock-gate leaves of `u_host_out` and `u_intake`. Not yet changed.
 - ECO stage: on f1's routed database its choose and apply phases ran (112 threshold swaps, 171
   buffers and 34 resized cells for 128 slew misses, 17 hold buffers, at most 7.8 um of
   displacement); its detailed route was stopped for time, so it has not run through.
@@ -102,10 +115,9 @@ Open:
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the connections
   between the units were read from the top level, not checked by a tool.
 
-Next: finish f2 (route, ECO with `ECO=1`, final, full sign-off), then move the M8 widening into the
-grid script, free the larger macros' pin edges of the macro grid's M6 pairs (where global routing
-congested; keeping the dense grid to the 64x28 macro alone read 3.51% on VDD), lower the load on M2
-to M4 where the router's violations sit, and balance the port registers' clock arrival.
+Next: the macro-grid clearance at the pin edges, then a run f4 from the floorplan with the ECO
+stage (`ECO=1`), the final stage and the full sign-off; the late side of the port registers; the
+`dev_ready` fan-out at global route.
 
 RTL freeze: commit a682a08 holds the RTL that these runs used (DOMAINS = 128, 61,833 synthesized
 cells, outline 267.3 x 178.2 um with the notch from (160.38, 98.01), 53.3% starting utilization over
