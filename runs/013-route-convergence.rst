@@ -98,7 +98,7 @@ Detailed route
     minutes    31.3    34.0    25.9    13.4  3.4   1.9   2.2   2.3   2.3  about 3 each
     f2         50,554  11,252  10,569  870   264   106   75    71    71   26 to 5     5          5
 
-The route had not ended when the session closed (round 55 running, 11:45), so f3 has no routed
+The route had not ended when this record was written (round 55 running), so f3 has no routed
 database, and the ECO stage (with its new phases), the final stage and the sign-off did not run on
 it. The last per-round report (round 50) holds four faults: three on M6 at x = 85.7 to 86.3 um in
 front of the device-buffer macro ``u_devq.u_data_low`` (two shorts between ``u_devq.data_low``
