@@ -65,6 +65,7 @@ add_pdn_connect -grid macros -layers {M6 M8} -cut_pitch 0.078
 # The flow runs pdngen again after this script. Resetting the definitions leaves it nothing to redo
 # with the directions restored.
 pdngen
+source [file join [file dirname $::env(PDN_TCL)] pdn_pin_edge.tcl]
 pdngen -reset
 [$tech findLayer M8] setDirection HORIZONTAL
 [$tech findLayer M9] setDirection VERTICAL
