@@ -273,3 +273,12 @@ Makefile target.
      - Early port registers get delay buffers on their leaf nets after the tree (*Coniston-CIS design
        plan*, clk tree).
      - Sign-off ``clocks`` on the final database of run f3; ``make clock-groups`` at each corner.
+   * - D10
+     - With no halo the macro grid's M6 straps still ended 0.3 to 0.5 µm inside each SRAM's pin edge,
+       and its M5 straps and M4-to-M6 vias stood over the pin rows. Run f3's router kept three M6
+       faults in front of the device-buffer macro's pins and one M3 fault at a completion-entry macro
+       from round 27 to round 54.
+     - Blocks routing
+     - The macro grid keeps a strip 2 µm wide along each pin edge free of its M5 and M6 straps and of
+       vias from M4 up (*Coniston-CIS design plan*, Power grid).
+     - Detailed route of run f4 to no violation; sign-off ``ir`` and ``drc`` on its final database.

@@ -468,7 +468,12 @@ for signals, and M8 and M9 carry no signal at all.
   and M6 pairs every 1.62 µm, which carry the current to the M8 straps above. The macro grid ends at
   the macro's edge, so the strip in front of each pin edge keeps the core grid's pitch: with a 1 µm
   halo the M6 strap ends stood in front of the pins, and the router could not clear five faults
-  there (run f2).
+  there (run f2). Without the halo the macro grid's M6 straps still ended 0.3 to 0.5 µm inside the
+  pin edge, and run f3's router kept three M6 faults there from round 27 to round 54. The macro grid
+  now keeps a strip 2 µm wide along each pin edge free: its M5 straps and every via from M4 up to M8
+  in the strip are removed, and its M6 straps are cut back to the strip's inner side. The M4 bars are
+  still tapped every 1.08 µm over the rest of the macro, so a bar carries its current at most 2 µm
+  further than before.
 
 The NIC feeds each supply from bumps 50 µm apart on each rail. Sign-off's power sources are placed at
 those bump sites. Static drop must stay within the specification's 2% per rail, with 3 mW per SRAM.
