@@ -11,8 +11,16 @@
 # more than the target ahead of the mean gives them a buffer of their own, placed at their centre, and
 # the arrivals are measured again before the next round. The target is half the bound, leaving the
 # other half for the routed wires and the other corners (the typical and fast trees run about 0.72
-# and 0.58 times as long as the slow one in run f1). Registers late of the mean are only reported: a
-# later mean would need the whole tree delayed.
+# and 0.58 times as long as the slow one in run f1).
+#
+# Registers late of the mean cannot be delayed into place, and a later mean would need the whole tree
+# delayed. In run f4 the late ones (up to 64 ps after the mean at SS, 60 beyond the bound) were the
+# host-output registers behind the clones of the s4 clock gate, 13 cells from the root where most
+# registers are 9 to 12: the tree builder had put three delay buffers on each of two levels above
+# them, and a two-level tree below each clone. Each leaf net whose port registers arrive more than the
+# target after the mean therefore hands them to the net one level up, when both that leaf's driver
+# and the driver one level up are buffers: the registers skip one buffer, and a clock gate never
+# takes on registers. One round, after the early rounds, measured again afterwards.
 #
 # A port register is one that a data input of the clk interfaces (rx_, hst_, dev_, scan_) reaches at
 # a pin with a setup check, or that starts a path to a data output of them, as the sign-off's clock
@@ -139,3 +147,58 @@ for {set round 1} {$round <= $::port_balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 port_balance_report "after $::port_balance_inserted buffers" [port_balance_arrivals] $::port_balance_members
+
+# LATE PORT REGISTERS
+# The driver of a net, as an odb instance, or "" when it has none or more than one.
+proc port_balance_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength $drivers] != 1} { return "" }
+  return [lindex $drivers 0]
+}
+
+proc port_balance_is_buffer {inst} {
+  expr {$inst ne "" && [[$inst getMaster] isBlock] == 0 && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+set arrivals [port_balance_arrivals]
+set sum 0.0
+dict for {name value} $arrivals { set sum [expr {$sum + [lindex $value 0]}] }
+set mean [expr {$sum / [dict size $arrivals]}]
+set late_groups {}
+dict for {name one} $::port_balance_members {
+  if {![dict exists $arrivals $name]} continue
+  lassign [dict get $arrivals $name] arrival pin
+  if {$arrival - $mean <= $::port_balance_target} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend late_groups [[$iterm getNet] getName] $iterm
+}
+set moved 0
+set moved_nets 0
+set kept 0
+dict for {net_name iterms} $late_groups {
+  set net [$block findNet $net_name]
+  set driver [port_balance_driver $net]
+  set parent ""
+  if {[port_balance_is_buffer $driver]} {
+    set input [$driver findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  if {$parent eq "" || ![port_balance_is_buffer [port_balance_driver $parent]]} {
+    incr kept [llength $iterms]
+    continue
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $parent
+    incr moved
+  }
+  incr moved_nets
+}
+utl::info FLW 986 "port balance, late side: $moved registers on $moved_nets leaf nets moved one level up, $kept left where a clock gate or the root drives the level above"
+estimate_parasitics -placement
+port_balance_report "after the late side" [port_balance_arrivals] $::port_balance_members
