@@ -302,7 +302,7 @@ if {$phase eq "apply"} {
   # new is legalized again.
   detailed_placement
   set balance_buffers [eco_balance_apply $clock_file]
-  puts $report "apply: $balance_buffers delay buffers ahead of early port registers"
+  puts $report "apply: $balance_buffers delay buffers ahead of early port registers, $::eco_balance_moved late port registers moved one level up the tree"
 
   set hold_buffer BUFx2_ASAP7_75t_R
   set inserted 0

@@ -8,7 +8,10 @@
 # arrive more than half
 # the bound ahead of the mean gives them a chain of delay buffers (apply phase), as many as the
 # earliest of them needs at about 19 ps a buffer (BUFx4f at SS, measured on the tree step's rounds).
-# Registers late of the mean are reported only.
+# Each leaf net whose port registers arrive more than half the bound after the mean hands them to the
+# net one level up, as the tree step does (flow/cts_port_balance.tcl), when the leaf's driver and the
+# driver one level up are both buffers; on the tree step's database of run f4 that took the latest
+# from +51.7 to +37.9 ps.
 
 set ::eco_balance_clock clk
 set ::eco_balance_corner slow
@@ -61,7 +64,31 @@ proc eco_balance_arrivals {} {
   return $found
 }
 
-# Writes one line per leaf net to balance: the stage count and the clock pins. Returns a summary.
+# The driver of an odb net, or "" when it has none or more than one.
+proc eco_balance_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+  }
+  if {[llength $drivers] != 1} { return "" }
+  return [lindex $drivers 0]
+}
+
+# The odb net one level up from a leaf net, or "" unless the leaf's driver and that net's driver are
+# both buffers.
+proc eco_balance_parent {net} {
+  set driver [eco_balance_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+  set parent [$input getNet]
+  set above [eco_balance_driver $parent]
+  if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} { return "" }
+  return $parent
+}
+
+# Writes one line per leaf net to balance: the stage count and the clock pins, or "up" and the clock
+# pins of late registers. Returns a summary.
 proc eco_balance_choose {file} {
   set period [get_property [get_clocks $::eco_balance_clock] period]
   set bound [expr {0.05 * $period}]
@@ -75,6 +102,7 @@ proc eco_balance_choose {file} {
   dict for {name value} $arrivals { set sum [expr {$sum + [lindex $value 0]}] }
   set mean [expr {$sum / [dict size $arrivals]}]
   set groups {}
+  set late_groups {}
   set low 1e9
   set high -1e9
   set over 0
@@ -86,7 +114,11 @@ proc eco_balance_choose {file} {
     set low [expr {min($low, $offset)}]
     set high [expr {max($high, $offset)}]
     if {abs($offset) > $bound} { incr over }
-    if {$offset > $target} { incr late }
+    if {$offset > $target} {
+      incr late
+      dict lappend late_groups [[[sta::sta_to_db_pin $pin] getNet] getName] [get_full_name $pin]
+      continue
+    }
     if {$offset >= -$target} continue
     set net [get_full_name [get_nets -of_objects $pin]]
     dict lappend groups $net [list $offset [get_full_name $pin]]
@@ -100,9 +132,19 @@ proc eco_balance_choose {file} {
     incr buffers $stages
     puts $out [concat $stages [lmap item $items { lindex $item 1 }]]
   }
+  set up 0
+  set up_nets 0
+  set block [ord::get_db_block]
+  dict for {net pins} $late_groups {
+    if {[eco_balance_parent [$block findNet $net]] eq ""} continue
+    puts $out [concat up $pins]
+    incr up [llength $pins]
+    incr up_nets
+  }
   close $out
-  return [format "port balance: mean %.1f ps over %d clk registers; %d port registers from %+.1f to %+.1f ps of it, %d beyond %.1f ps, %d late by more than %.1f ps; %d leaf nets to get %d delay buffers" \
-    $mean [dict size $arrivals] [dict size $members] $low $high $over $bound $late $target [dict size $groups] $buffers]
+  return [format "port balance: mean %.1f ps over %d clk registers; %d port registers from %+.1f to %+.1f ps of it, %d beyond %.1f ps, %d late by more than %.1f ps; %d leaf nets to get %d delay buffers; %d late registers on %d leaf nets to move one level up" \
+    $mean [dict size $arrivals] [dict size $members] $low $high $over $bound $late $target [dict size $groups] $buffers \
+    $up $up_nets]
 }
 
 # Inserts the chains that the choose phase listed. Returns the number of buffers.
@@ -111,8 +153,26 @@ proc eco_balance_apply {file} {
   set lines [lsearch -all -inline -not [split [read $in] \n] {}]
   close $in
   set inserted 0
+  set ::eco_balance_moved 0
   foreach line $lines {
     set stages [lindex $line 0]
+    if {$stages eq "up"} {
+      foreach name [lrange $line 1 end] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+          utl::error FLW 993 "ECO port balance: no pin $name"
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set parent [eco_balance_parent [$iterm getNet]]
+        if {$parent eq ""} {
+          utl::error FLW 994 "ECO port balance: $name has no buffer-driven net one level up"
+        }
+        $iterm disconnect
+        $iterm connect $parent
+        incr ::eco_balance_moved
+      }
+      continue
+    }
     set pins [get_pins [lrange $line 1 end]]
     # No -location: with one, insert_buffer legalizes the buffer at once, and the detailed placer is
     # not set up in this session yet (it stopped with a floating-point exception in pointOffMacro).
