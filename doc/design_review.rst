@@ -270,9 +270,11 @@ Makefile target.
        intake and host-output units: in run f1, 247 of 2,818 arrived more than 5% of the period
        ahead of the mean at SS.
      - Blocks the clock sign-off (port skew)
-     - Early port registers get delay buffers on their leaf nets after the tree (*Coniston-CIS design
-       plan*, clk tree).
-     - Sign-off ``clocks`` on the final database of run f3; ``make clock-groups`` at each corner.
+     - Early port registers get delay buffers on their leaf nets after the tree; late ones move one
+       level up the tree where two buffers drive the levels concerned (run f4: 60 beyond the bound on
+       the late side, none after); the ECO stage does both again on routed parasitics
+       (*Coniston-CIS design plan*, clk tree).
+     - Sign-off ``clocks`` on the final database of run f4; ``make clock-groups`` at each corner.
    * - D10
      - With no halo the macro grid's M6 straps still ended 0.3 to 0.5 µm inside each SRAM's pin edge,
        and its M5 straps and M4-to-M6 vias stood over the pin rows. Run f3's router kept three M6

@@ -417,7 +417,15 @@ The tree builder balances the gated branches against the ungated ones only coars
 port registers arrived from 77.6 ps early to 40.9 ps late at SS, the earliest behind leaf gates of
 the intake and host-output units. After the tree, each leaf net whose port registers arrive more
 than half the bound (29.4 ps) ahead of the mean at SS gives them a delay buffer of their own, and the
-arrivals are measured again, for up to four rounds. Late registers are reported, not moved.
+arrivals are measured again, for up to four rounds. Registers late of the mean cannot be delayed
+into place. In run f4 the late ones (up to 63.3 ps after the mean, 60 beyond the bound) were host
+output registers 13 cells from the root, behind clones of the S4 gate, where the tree builder had
+put three delay buffers on each of two levels above the gates and a two-level tree below each clone.
+Each leaf net whose port registers arrive more than 29.4 ps after the mean hands them to the net one
+level up, where the leaf's driver and the driver above are both buffers, so they skip one buffer; a
+clock gate never takes on registers this way. On f4 that moved 310 registers on 37 leaf nets and
+brought the latest to 49.5 ps after the mean. The ECO stage repeats both sides on the extracted
+routed database.
 
 SRAM clock drivers
 ------------------
