@@ -25,3 +25,47 @@ Changes
   level up, where the leaf's driver and the driver above are both buffers.
 - ECO stage (``flow/eco_port_balance.tcl``): the same late-side move on the extracted routed
   database.
+
+Floorplan to global route
+=========================
+
+Stage times (elapsed, from the flow's logs)::
+
+    synthesis                            1.0 min   18,962.7 um2 of cells (36.5% sequential)
+    floorplan, macros, taps, grid        1.5 min
+    global placement                     7.5 min
+    resizing, detailed placement         6.6 min   34 port buffers
+    clock tree with port budgets        10.6 min   setup -10.8 ps (TNS -12.1 ps), hold -0.5 ps,
+                                                   4,349 hold buffers
+    global route with repair            20.3 min   no overflow, 1,329,324 um; setup -15.8 ps
+                                                   (TNS -25.4 ps), hold +1.4 ps
+
+Drop estimate on the placed database (``make drop-estimate``, M8 straps 0.544 um as built, the final
+stage widens them): VDD 14.1 mV (2.02%), VSS 14.1 mV (2.02%), both worst at the 64x28 macro
+``u_gate.u_required`` by the east edge (258.9, 27.1 um). f3 read VDD 14.1 mV and VSS 12.4 mV the
+same way. The strip holds the west 2 um of that 14.6 x 6.0 um macro, whose M6-to-M8 stacks there
+are gone; which of them carried the VSS current was not inspected.
+
+Port balance in the tree step, at SS with the tree step's wire estimates (clock wires on M5)::
+
+    before           port registers -98.1 to +64.4 ps of the mean 429.7 ps; 220 beyond 58.8 ps
+    early rounds     199 delay buffers in four rounds: -31.5 to +63.3 ps, 60 beyond (all late)
+    late side        310 registers on 37 leaf nets moved one level up: -31.3 to +49.5 ps, none
+                     beyond, 229 still late by more than 29.4 ps
+
+The late registers were the host output's ``inverted`` flops behind clones of the S4 gate, 13
+cells from the root: ``clkbuf_0_clk``, three delay buffers, ``clkbuf_2_3_0_clk``, three more delay
+buffers, ``clkbuf_6_63_0_clk``, a leaf buffer, the gate clone, then two buffers below the clone.
+Most registers sit 9 to 12 cells from the root. The same measure with the platform's wire
+estimates on the global-route database (``5_1_grt.odb``) gave a mean of 452.7 ps and the latest
+port register 57.0 ps after it (one device-queue entry register; the host output's at 48 to
+50.6 ps), with 364 registers more than 29.4 ps early.
+
+Global route used 50.0% of M2, 53.9% of M3, 52.1% of M4, 34.4% of M5, 39.2% of M6 and 10.5% of M7
+(f3: 50.1, 53.9, 52.3, 35.2, 39.8, 11.2). Its repair found 192 slew misses (310 buffers in 176
+nets), 287 setup endpoints (9 buffers, 124 cells resized, 104 of them by Vt) and 934 hold
+endpoints (230 hold buffers). The worst setup endpoints are the enables of the issue stage's S3
+gate clones (``u_issue.u_s3_gate.u_icg_leaf61/ENA``, -15.8 ps): a clock gate is clocked earlier
+than its registers, so its enable has less of the cycle. The shift-mode reset bypass net is back
+at 1.05 ns of slew (``_60979_/A2`` and its 35 neighbours), which only the ECO stage repairs, with
+``scan_mode`` held at 1.
