@@ -69,3 +69,23 @@ gate clones (``u_issue.u_s3_gate.u_icg_leaf61/ENA``, -15.8 ps): a clock gate is 
 than its registers, so its enable has less of the cycle. The shift-mode reset bypass net is back
 at 1.05 ns of slew (``_60979_/A2`` and its 35 neighbours), which only the ECO stage repairs, with
 ``scan_mode`` held at 1.
+
+Detailed route
+==============
+
+``make route NUM_CORES=10 SYNTH_CORES=10`` (12 router threads, ``DRT_ITERATIONS`` 64) started at
+16:13 and ended with no violation after round 19, in 71.1 minutes at a peak of 40.1 GB. Violations
+by round, from the router's log::
+
+    round      0       1       2      3    4    5   6   7   8  9 to 15  16  17  18  19
+    f4         51,374  11,565  9,739  902  252  51  20  20  4  3        2   1   1   0
+    minutes    16.5    17.5    11.3   6.3  1.7  0.8 1.0 0.9 5.9 under 1.2 each
+    f3         51,806  12,004  10,504 835  253  192 123 121 51 42 to 21 (4 from round 27 to 54)
+
+The routed block has 1,134,276 um of wire (M2 148,351; M3 291,085; M4 269,188; M5 183,473; M6
+193,160; M7 49,016) and 1,220,393 vias. The fill step placed 101,324 filler instances; the flow's
+design area is 24,456 um2 (52%).
+
+It is the first detailed route of this design to end with no violation. Rounds 0 to 3 match f3's;
+from round 5 the faults left were a few tens where f3 kept over a hundred, and none stayed at the
+device-buffer pin edge.
