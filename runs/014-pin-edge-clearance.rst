@@ -87,5 +87,9 @@ The routed block has 1,134,276 um of wire (M2 148,351; M3 291,085; M4 269,188; M
 design area is 24,456 um2 (52%).
 
 It is the first detailed route of this design to end with no violation. Rounds 0 to 3 match f3's;
-from round 5 the faults left were a few tens where f3 kept over a hundred, and none stayed at the
-device-buffer pin edge.
+from round 5 the faults left were a few tens where f3 kept over a hundred. The reports of rounds 10
+and 15 still held the same kinds of fault as f3's last ones: an M6 short of a ``u_devq.data_low``
+net against VDD at x = 84.33 to 84.47 um, which is the cut end of a macro-grid M6 strap over the
+device buffer, M6 shorts and spacing faults of ``u_devq.data_high`` nets at x = 137 um, and an M3
+spacing fault against the completion-entry macro ``u_gate.u_data_low`` at x = 183.3 um. With the
+strip the router cleared them in four more rounds, where f3's had kept four faults for 28 rounds.
