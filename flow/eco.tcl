@@ -112,6 +112,16 @@ if {$phase eq "choose"} {
       || [string match sram_clock_driver_* $name] || [string match *ICG* [[$inst getMaster] getName]]}]
   }
 
+  # Names of the cells of a path point's pin. A port gives none; the query is taken as a list, since
+  # on run f4's routed database one point gave two cells and stopped the phase.
+  proc point_cells {point} {
+    set names {}
+    foreach cell [get_cells -quiet -of_objects [get_property $point pin]] {
+      lappend names [get_full_name $cell]
+    }
+    return $names
+  }
+
   set swapped [dict create]
   set rounds 0
   while {$rounds < $max_rounds && [sta::worst_slack_cmd max] * 1e12 < $setup_margin_ps} {
@@ -120,10 +130,11 @@ if {$phase eq "choose"} {
     foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max $setup_margin_ps -sort_by_slack] {
       foreach point [get_property $path points] {
-        set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [on_clock_net $inst]} { continue }
-        dict set candidates $name $inst
+        foreach name [point_cells $point] {
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [on_clock_net $inst]} { continue }
+          dict set candidates $name $inst
+        }
       }
     }
     set count 0
@@ -152,7 +163,7 @@ if {$phase eq "choose"} {
     foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
         -slack_max 0 -sort_by_slack] {
       foreach point [get_property $path points] {
-        lappend names [get_full_name [get_cells -of_objects [get_property $point pin]]]
+        lappend names {*}[point_cells $point]
       }
     }
     foreach name [lsort -unique $names] {

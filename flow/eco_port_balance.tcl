@@ -36,10 +36,13 @@ proc eco_balance_registers {} {
       } else {
         set pins [get_fanin -to $port -startpoints_only -flat -trace_arcs enabled]
       }
+      # One query can give several cells (seen once, on run f4's routed database after the swaps), so
+      # each is taken in turn.
       foreach pin $pins {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {$cell eq "" || ![dict exists $registers [get_full_name $cell]]} continue
-        dict set found [get_full_name $cell] 1
+        foreach cell [get_cells -quiet -of_objects $pin] {
+          if {![dict exists $registers [get_full_name $cell]]} continue
+          dict set found [get_full_name $cell] 1
+        }
       }
     }
   }
