@@ -184,8 +184,9 @@ ECO ?= 0
 ECO_DRT_ITERATIONS ?= 64
 # The ECO's detailed route is tried again, with more nets' wires taken off,
 # while it stops on a pin without access point (flow/eco.tcl, route phase),
-# up to this many attempts in all.
-ECO_ROUTE_ATTEMPTS ?= 4
+# up to this many attempts in all. The router names the pin only in its log,
+# so the pin is read from there.
+ECO_ROUTE_ATTEMPTS ?= 6
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
@@ -202,7 +203,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 			until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 				RUN_LOG_NAME_STEM=5_4_eco_$$phase$$attempt ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt \
 				ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
-				tail -n 1 $(REPORTS)/eco.txt | grep -q "goes on the retry list$$" || exit 1; \
+				[ $$phase = route ] || exit 1; \
+				pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+					$(LOGS)/5_4_eco_$$phase$$attempt.log | head -n 1); \
+				[ -n "$$pin" ] || exit 1; \
+				echo "$${pin%/*}" >> $(RESULTS)/eco_route_retry.txt; \
+				echo "route: DRT-1231 on $$pin; $${pin%/*} goes on the retry list" >> $(REPORTS)/eco.txt; \
 				attempt=$$((attempt + 1)); \
 				[ $$attempt -le $(ECO_ROUTE_ATTEMPTS) ] || { echo "ECO route: $(ECO_ROUTE_ATTEMPTS) attempts stopped on a pin without access point"; exit 1; }; \
 			done; \

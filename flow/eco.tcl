@@ -16,6 +16,7 @@ set phase $::env(ECO_PHASE)
 set swaps_file [file join $::env(RESULTS_DIR) eco_swaps.txt]
 set hold_file [file join $::env(RESULTS_DIR) eco_hold.txt]
 set clock_file [file join $::env(RESULTS_DIR) eco_clock.txt]
+set moved_file [file join $::env(RESULTS_DIR) eco_moved.txt]
 # The sign-off's arrival measure (also read by the SDC), and the port-register balance.
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_DIR)/flow/eco_port_balance.tcl
@@ -238,8 +239,10 @@ if {$phase eq "apply"} {
 
   # Cells that exist now and keep their master stay where they are.
   set original_masters [dict create]
+  set original_places [dict create]
   foreach inst [$block getInsts] {
     dict set original_masters [$inst getName] [[$inst getMaster] getName]
+    dict set original_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
   }
 
   # Only the nets whose pins changed cell, place or orientation lose their
@@ -327,6 +330,21 @@ if {$phase eq "apply"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  # New, resized and moved cells, for the route phase to clear their neighbours' pins.
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match *FILLER* [[$inst getMaster] getName]]} { continue }
+    if {![dict exists $original_places $name] \
+        || [dict get $original_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]] \
+        || [dict get $original_masters $name] ne [[$inst getMaster] getName]} {
+      lappend moved $name
+    }
+  }
+  set out [open $moved_file w]
+  puts $out [join $moved \n]
+  close $out
+  puts $report "apply: [llength $moved] cells new, resized or moved"
   set touched 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} { continue }
@@ -375,20 +393,70 @@ if {$phase eq "route"} {
     }
   }
   puts $report "route: attempt with [llength $retry] instances' nets cleared as well ($cleared wires)"
+
+  # NEIGHBOURS OF THE EDITED CELLS
+  # On run f4's routed database the first attempt stopped on DRT-1231 at a register's D pin beside
+  # the edits: a new or moved cell had taken the room that the kept wires of its neighbours' nets
+  # left for that pin's access. Every signal net of each cell within eco_clear_margin of a new,
+  # resized or moved cell loses its wires before the first attempt, and keeps its guides.
+  set eco_clear_margin [ord::microns_to_dbu 1.0]
+  set bucket_size [ord::microns_to_dbu 10.0]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *FILLER* [[$inst getMaster] getName]]} { continue }
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
+      for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
+        dict lappend buckets "$bx $by" $inst
+      }
+    }
+  }
+  set in [open $moved_file r]
+  set moved [lsearch -all -inline -not [split [read $in] \n] {}]
+  close $in
+  set neighbours [dict create]
+  foreach name $moved {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $eco_clear_margin}]
+    set y0 [expr {[$box yMin] - $eco_clear_margin}]
+    set x1 [expr {[$box xMax] + $eco_clear_margin}]
+    set y1 [expr {[$box yMax] + $eco_clear_margin}]
+    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+      for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
+        if {![dict exists $buckets "$bx $by"]} { continue }
+        foreach other [dict get $buckets "$bx $by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} { continue }
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+  set cleared_near 0
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared_near
+      }
+    }
+  }
+  puts $report "route: [dict size $neighbours] cells within [ord::dbu_to_microns $eco_clear_margin] um of [llength $moved] edited cells; $cleared_near of their nets' wires taken off"
+  flush $report
+
+  # The router's message (DRT-1231, a pin without access point) names the pin in the log only; the
+  # Makefile reads it from there, puts the pin's instance on the retry list and runs this phase
+  # again.
   if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
       -droute_end_iter $::env(ECO_DRT_ITERATIONS) -verbose 1} message]} {
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-      puts $report "route: detailed_route stopped: [lindex [split $message \n] 0]"
-      close $report
-      utl::error FLW 972 "detailed_route stopped: $message"
-    }
-    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-    set out [open $retry_file a]
-    puts $out $inst_name
-    close $out
-    puts $report "route: DRT-1231 on $pin_name; $inst_name goes on the retry list"
+    puts $report "route: detailed_route stopped: [lindex [split $message \n] 0]"
     close $report
-    exit 3
+    utl::error FLW 972 "detailed_route stopped: $message"
   }
   if {![design_is_routed]} {
     utl::error FLW 970 "unrouted nets after the ECO"
