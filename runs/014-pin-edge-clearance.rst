@@ -93,3 +93,32 @@ net against VDD at x = 84.33 to 84.47 um, which is the cut end of a macro-grid M
 device buffer, M6 shorts and spacing faults of ``u_devq.data_high`` nets at x = 137 um, and an M3
 spacing fault against the completion-entry macro ``u_gate.u_data_low`` at x = 183.3 um. With the
 strip the router cleared them in four more rounds, where f3's had kept four faults for 28 rounds.
+
+ECO stage
+=========
+
+``make eco ECO=1 NUM_CORES=12`` ran its four phases on the filled routed database. Its report
+(``eco.txt``)::
+
+    routed: setup WNS -69.1 ps, TNS -734.7 ps, hold WNS -12.1 ps
+    round 1: 301 cells one flavour faster; setup WNS -5.7 ps, TNS -11.0 ps
+    round 2: 0 cells one flavour faster
+    swapped 301 cells in 2 rounds, 0 put back for hold; SLVT 1.05% of cells
+    hold: 74 endpoints under 0.0 ps, 74 to buffer
+    port balance: mean 451.6 ps over 23757 clk registers; 2819 port registers from -50.1 to
+      +54.4 ps of it, 0 beyond 58.8 ps, 328 late by more than 29.4 ps; 54 leaf nets to get 58
+      delay buffers; 100 late registers on 16 leaf nets to move one level up
+    apply: slew violations on global routes 63 before repair_design, 38 after
+    apply: slew violations in shift mode's case 38 before repair_design, 2 after
+    apply: 205 cells new, resized or moved; 74 hold buffers, 394 nets to route again
+
+Two attempts stopped before the router ran:
+
+- The first choose phase stopped on STA-2204 (``get_property`` given two cells) after the swaps:
+  one path point's pin query gave two cells. The point's cells are now taken as a list.
+- The first route phase stopped on DRT-1231, a pin without access point
+  (``u_domain_state.domain[20].inverted[9]`` D), in a cell beside the edits whose net had kept its
+  wires. The retry could not read the pin, since the router names it only in its log. The route
+  phase now takes the wires off every signal net of the cells within 1 um of an edited cell before
+  its first attempt (3,993 cells and 7,168 nets here, guides kept), and the Makefile reads the pin
+  of any further DRT-1231 stop from the phase's log.
