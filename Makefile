@@ -171,14 +171,14 @@ route: $(STAMPS)/route.done
 # swapping cells on the worst paths to a faster threshold flavour, which
 # changes no wire (flow/eco.tcl). Slew and capacitance are repaired again on
 # the global routes, hold misses get a buffer each, only new and resized cells
-# move, and only the nets that changed are routed again. The stage reads the router's filled database
+# move, and only the nets that changed, and those of the cells within 1 um of
+# an edit, are routed again. The stage reads the router's filled database
 # and writes 5_route.odb, which the final stage reads, with the misses it
 # cannot mend written to its report. ECO=0 passes the routed database through
-# unchanged, and says so in the stage's report. It is the default until the
-# stage has run through on this design: in run f1 its hold buffers had the
-# detailed placer move cells all over the block, and it was stopped (run
-# record "First full pass to GDS"). ECO=1 runs it.
-ECO ?= 0
+# unchanged, and says so in the stage's report. The stage first ran through on
+# this design in run f4 (run record "Pin-edge clearance and late port
+# registers"), and runs by default since.
+ECO ?= 1
 # The ECO's router has its own cap on rounds. The main route now runs to no
 # violation, so the ECO's router may too, up to the flow's cap.
 ECO_DRT_ITERATIONS ?= 64
@@ -187,9 +187,15 @@ ECO_DRT_ITERATIONS ?= 64
 # up to this many attempts in all. The router names the pin only in its log,
 # so the pin is read from there.
 ECO_ROUTE_ATTEMPTS ?= 6
+# A pass chooses its hold buffers and swaps before its clock moves and
+# re-route, which can leave new misses (run f4's first pass: hold -12.1 ps
+# on 74 endpoints before, -20.1 ps on 28 after). Each further pass starts
+# from the previous one's result, until one leaves no negative slack, up to
+# this many passes.
+ECO_PASSES ?= 2
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PASSES=$(ECO_PASSES))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
@@ -197,22 +203,30 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 		cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb && \
 		printf 'ECO skipped (ECO=0): the routed database passes unchanged\nECO DONE\n' > $(REPORTS)/eco.txt; \
 	else \
-		for phase in choose apply route check; do \
-			if [ $$phase = route ]; then rm -f $(RESULTS)/eco_route_retry.txt; fi; \
-			attempt=1; \
-			until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-				RUN_LOG_NAME_STEM=5_4_eco_$$phase$$attempt ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt \
-				ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
-				[ $$phase = route ] || exit 1; \
-				pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-					$(LOGS)/5_4_eco_$$phase$$attempt.log | head -n 1); \
-				[ -n "$$pin" ] || exit 1; \
-				echo "$${pin%/*}" >> $(RESULTS)/eco_route_retry.txt; \
-				echo "route: DRT-1231 on $$pin; $${pin%/*} goes on the retry list" >> $(REPORTS)/eco.txt; \
-				attempt=$$((attempt + 1)); \
-				[ $$attempt -le $(ECO_ROUTE_ATTEMPTS) ] || { echo "ECO route: $(ECO_ROUTE_ATTEMPTS) attempts stopped on a pin without access point"; exit 1; }; \
+		cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco_in.odb || exit 1; \
+		for pass in $$(seq 1 $(ECO_PASSES)); do \
+			echo "pass $$pass" >> $(REPORTS)/eco.txt; \
+			for phase in choose apply route check; do \
+				if [ $$phase = route ]; then rm -f $(RESULTS)/eco_route_retry.txt; fi; \
+				attempt=1; \
+				until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt \
+					ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
+					[ $$phase = route ] || exit 1; \
+					pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+						$(LOGS)/5_4_eco$${pass}_$$phase$$attempt.log | head -n 1); \
+					[ -n "$$pin" ] || exit 1; \
+					echo "$${pin%/*}" >> $(RESULTS)/eco_route_retry.txt; \
+					echo "route: DRT-1231 on $$pin; $${pin%/*} goes on the retry list" >> $(REPORTS)/eco.txt; \
+					attempt=$$((attempt + 1)); \
+					[ $$attempt -le $(ECO_ROUTE_ATTEMPTS) ] || { echo "ECO route: $(ECO_ROUTE_ATTEMPTS) attempts stopped on a pin without access point"; exit 1; }; \
+				done; \
 			done; \
+			tail -n 1 $(REPORTS)/eco.txt | grep -q "^ECO PASS DONE$$" || exit 1; \
+			tail -n 2 $(REPORTS)/eco.txt | grep -q "^endpoints left with negative slack: setup 0, hold 0$$" && break; \
+			cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_in.odb || exit 1; \
 		done; \
+		echo "ECO DONE" >> $(REPORTS)/eco.txt; \
 	fi
 	cat $(REPORTS)/eco.txt
 	grep -q "^ECO DONE" $(REPORTS)/eco.txt

@@ -1,5 +1,6 @@
-# ECO on the routed database, in four sessions (ECO_PHASE):
-#   choose  reads the filled routed database, extracts it, and chooses the
+# ECO on the routed database, in four sessions (ECO_PHASE), run once for each pass:
+#   choose  reads the pass's input (the router's filled database in the first
+#           pass, the previous pass's result after it), extracts it, and chooses the
 #           threshold swaps and the hold endpoints that need a buffer;
 #   apply   reads the same database afresh, makes the swaps, inserts the hold
 #           buffers, legalizes, takes the wires off the changed nets, routes
@@ -25,7 +26,7 @@ if {$phase eq "check"} {
 } elseif {$phase eq "route"} {
   load_design 5_4_eco_edit.odb 5_route.sdc
 } else {
-  load_design 5_3_fillcell.odb 5_route.sdc
+  load_design 5_4_eco_in.odb 5_route.sdc
 }
 set_propagated_clock [all_clocks]
 source $::env(PROJECT_DIR)/flow/layer_rc.tcl
@@ -478,6 +479,6 @@ if {$phase eq "check"} {
   set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0]]
   puts $report "endpoints left with negative slack: setup $setup_left, hold $hold_left"
-  puts $report "ECO DONE"
+  puts $report "ECO PASS DONE"
 }
 close $report
