@@ -35,6 +35,45 @@ foreach inst $protected {
 }
 puts "global_connect: [llength $protected] do-not-touch cells connected to the supplies"
 
+# INPUT PORT NET NAMES
+# The port-buffer step (flow/place_port_buffers.tcl) connects each port it buffers to a new net
+# named port_net_<port> and leaves the port's own name on the net inside the buffer. For an output
+# the netlist writer adds an assign from the port net to the port; for an input it adds none, so in
+# run f4's final netlist each such input port drove the buffer's output net by name, and its
+# buffer's input net was undriven: the sign-off's structure check found 18 nets with two drivers
+# (scan_en, the 16 scan_in and one more) and 18 undriven hold-buffer inputs. Renaming changes no
+# shape: each such input's net takes the port's name, and the net inside the buffer takes
+# port_net_<port>_int.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  set port_name [$bterm getName]
+  if {[$net getName] eq $port_name} { continue }
+  set inner [$block findNet $port_name]
+  set net_name [$net getName]
+  if {$inner ne "NULL"} {
+    if {![$inner rename "${net_name}_int"]} {
+      utl::error FLW 951 "cannot rename net $port_name to ${net_name}_int"
+    }
+  }
+  if {![$net rename $port_name]} {
+    utl::error FLW 952 "cannot rename net $net_name to $port_name"
+  }
+  incr renamed
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+  if {[$net getName] ne [$bterm getName]} {
+    utl::error FLW 953 "input port [$bterm getName] is still on net [$net getName]"
+  }
+}
+puts "input port nets given their port's name: $renamed"
+
 # M8 STRAP WIDTH
 # The grid's stacks from M6 to M8 take their M7 pads from the M8 strap's width, and M7 allows
 # 0.64 um, so the grid is built with 0.544 um M8 straps. M8 carries no signal, so each strap is
