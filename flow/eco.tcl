@@ -40,7 +40,7 @@ set report [open $::env(ECO_REPORT) a]
 # routed database, the same SPEF read with -name into each corner gave setup
 # +192.6 ps and hold -95.1 ps, and read without it -127.7 and -7.8 ps, as the
 # final report and (for setup) the sign-off read.
-proc extract_both_corners {name} {
+proc extract_both_corners {name {keep 0}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(RESULTS_DIR) $name.spef]
@@ -48,7 +48,9 @@ proc extract_both_corners {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
-  file delete $spef
+  if {!$keep} {
+    file delete $spef
+  }
 }
 
 proc slack_line {label} {
@@ -76,7 +78,8 @@ proc count_cells {block} {
 }
 
 if {$phase eq "choose"} {
-  extract_both_corners eco_choose
+  # The extraction is kept for the apply phase's slew repair.
+  extract_both_corners eco_choose 1
   puts $report [slack_line "routed"]
   # Margins in the SDC's unit (ps), as the flow's other repair steps take them.
   set setup_margin_ps [expr {double($::env(SETUP_SLACK_MARGIN))}]
@@ -192,10 +195,14 @@ if {$phase eq "choose"} {
   # of its pin where its setup slack can pay for one. The endpoints are listed
   # before any other timing query, which would end the paths found. An output
   # port's miss is the port budget's, and stays for the sign-off.
-  set hold_target_ps 0.0
+  # The target has a margin: after run f4's first pass the sign-off's own extraction and modes read
+  # up to 8 ps less hold slack at FF than this stage's view (rx_addr[2] to u_intake.skid_beat[84]:
+  # -2.3 ps here, -10.6 ps there). The worst hold_max_endpoints are taken.
+  set hold_target_ps 8.0
+  set hold_max_endpoints 800
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-      -slack_max $hold_target_ps] {
+  foreach path [find_timing_paths -path_delay min -group_path_count $hold_max_endpoints -endpoint_path_count 1 \
+      -slack_max $hold_target_ps -sort_by_slack] {
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
   set chosen {}
@@ -267,17 +274,25 @@ if {$phase eq "apply"} {
 
   # SLEW AND CAPACITANCE
   # Routed wires run longer than the estimates that placement repaired against, so slew and
-  # capacitance are repaired again, on the global routes, inside the flow's margins.
+  # capacitance are repaired again, inside the flow's margins. Repaired on global-route estimates
+  # alone, run f4's first pass left 134 pins over the limit at SS by the sign-off's count (up to
+  # 0.37 ns against 0.32 ns, on clock-gate enables and repair buffers' long nets): the estimates
+  # ran short of the routed wires. So the choose phase's extraction is read over the estimates,
+  # and only the nets that repair changes fall back to their global-route estimate.
   set repair_design_args {}
   if {[info exists ::env(SLEW_MARGIN)]} { lappend repair_design_args -slew_margin $::env(SLEW_MARGIN) }
   if {[info exists ::env(CAP_MARGIN)]} { lappend repair_design_args -cap_margin $::env(CAP_MARGIN) }
   remove_fillers
   global_route -start_incremental
   estimate_parasitics -global_routing
+  set choose_spef [file join $::env(RESULTS_DIR) eco_choose.spef]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $choose_spef
+  }
   set electrical_before [sta::max_slew_violation_count]
   repair_design {*}$repair_design_args
   set electrical_after [sta::max_slew_violation_count]
-  puts $report "apply: slew violations on global routes $electrical_before before repair_design, $electrical_after after"
+  puts $report "apply: slew violations on the extraction $electrical_before before repair_design, $electrical_after after"
 
   # The flow's constraints are the functional mode's, with scan_mode and scan_en held at 0, and
   # repair leaves a net alone whose driver is constant there. The core reset's bypass is such a net:
@@ -285,15 +300,14 @@ if {$phase eq "apply"} {
   # functional mode and live in shift mode, where the sign-off found 1.09 ns of slew on it (run f1)
   # and global route 0.96 ns (run f3). Slew and capacitance are repaired once more with both pins
   # held at 1, as the shift mode holds them, and the functional case is restored.
+  # No new estimate here: it would replace the extraction on every net.
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
-  estimate_parasitics -global_routing
   set shift_before [sta::max_slew_violation_count]
   repair_design {*}$repair_design_args
   set shift_after [sta::max_slew_violation_count]
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
-  estimate_parasitics -global_routing
   puts $report "apply: slew violations in shift mode's case $shift_before before repair_design, $shift_after after"
 
   # Only new and resized cells may move in legalization: every other cell is
