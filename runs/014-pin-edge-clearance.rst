@@ -122,3 +122,47 @@ Two attempts stopped before the router ran:
   phase now takes the wires off every signal net of the cells within 1 um of an edited cell before
   its first attempt (3,993 cells and 7,168 nets here, guides kept), and the Makefile reads the pin
   of any further DRT-1231 stop from the phase's log.
+
+The stage's route, after the neighbours' wires were taken off, ran 19 rounds to no violation
+(38,549, 4,442, 2,855, 524, 182, 69, 8, 6, 6, 1 ... 0) in about 35 minutes. The check phase read
+setup -5.8 ps (TNS -14.5 ps, 3 endpoints) and hold -20.1 ps (28 endpoints): hold was worse than
+before the stage, since the hold buffers were chosen before the late registers moved up the tree
+and before the re-route. The final stage widened 85 M8 straps to 1.6 um and read setup -6.3 ps and
+hold -20.1 ps (FF) on its extraction.
+
+Sign-off of run f4
+==================
+
+``signoff run signoff/coniston.toml -j 10 --record`` on f4's final database (flow of aedb3b8),
+about 21 minutes: **SIGNOFF FAIL**, 20 checks passed. Verdict lines (``FAIL`` lines also name the
+pending rows that nothing fails under any more, which are removed)::
+
+    PASS  size, placement, coverage, bench, design, grid, crossings, equiv, parasitics, corners,
+          power, rtl, macros, gatesim, mutants, exceptions, constrained, sdc, goals, lock
+    FAIL  structure    18 undriven hold-buffer inputs, 18 nets with two drivers (scan_en, scan_in)
+    FAIL  routing      only its pending row: 0 opens, 0 shorts, 0 violations
+    FAIL  ir           only its pending row: VDD 1.68% (11.7 mV), VSS 1.42% (9.97 mV), both at
+                       u_gate.u_required (258.9, 27.1 um)
+    FAIL  drc          only its pending row: 0 violations (258 rules, 98 of 486 windows)
+    FAIL  lvs          only its pending row: 0 shorts, 0 opens
+    FAIL  slack        setup +2.2 ps at SS (dev_ready to a device-queue clock-gate enable);
+                       hold -7.6 / -16.7 / -20.1 ps at SS / TT / FF (1, 3, 129 endpoints in func)
+    FAIL  clocks       port skew 48.2 / 29.9 / 25.2 ps at SS / TT / FF against 58.8 ps (none
+                       over); clock slew 75.97 ps at TT on 4 pins against 60 ps
+    FAIL  electrical   slew 134 / 64 / 91 pins over 320 ps at SS / TT / FF; capacitance and port
+                       buffers pass
+    figures: power 81.54 mW, wire 1,134,966 um, setup slack +0.002 ns, hold slack -0.020 ns
+
+Against f1 (the last full sign-off): routing, DRC, LVS, IR drop, setup at SS, port skew,
+capacitance and the port buffers now pass. Left:
+
+- Structure: the port-buffer step leaves an input port on a net named ``port_net_<port>`` and the
+  port's own name on the net inside the buffer; the netlist writer adds an assign for an output
+  port but not for an input, so the written netlist has each such input driving the buffer's output
+  net. The database is correct (LVS and the routing check pass on it). The final stage now renames
+  those nets (92dda93).
+- Hold: the ECO stage works in passes now (``ECO_PASSES``, 2), the second from the first's
+  result, with an 8 ps target against the difference between the stage's view and the sign-off's.
+- Slew: the ECO stage now repairs on its own extraction, not on global-route estimates.
+- Clock slew at TT: four pins of one leaf net of 25 sinks spread over 47 um; not repaired by the
+  flow, which leaves clock nets to the tree builder.

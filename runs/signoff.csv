@@ -1,15 +1,16 @@
 name,figure,value
 coniston,bench_rx_gbps,54.42
 coniston,bench_rx_to_host_cycles,4
-coniston,cell_area_um2,15825.5
+coniston,cell_area_um2,15867.4
 coniston,core_area_um2,46675.2
 coniston,die_area_um2,47632.9
-coniston,excepted_endpoints,51490
+coniston,excepted_endpoints,51598
 coniston,exceptions,14
-coniston,hold_slack_ns,-0.363098
+coniston,hold_slack_ns,-0.020072
 coniston,max_delays_ns,11.176
 coniston,period_ns,1.176
-coniston,setup_slack_ns,-0.127727
+coniston,power_mw,81.5439
+coniston,setup_slack_ns,0.002152
 coniston,synth_cells,61833
-coniston,timed_endpoints,104092
-coniston,wire_length_um,1.12155e+06
+coniston,timed_endpoints,104200
+coniston,wire_length_um,1.13497e+06
