@@ -250,3 +250,14 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - \-
      - \-
      - Macro pin edges, port skew and the ECO
+   * - f4
+     - 653f69c to aedb3b8
+     - full sign-off after a clean detailed route and the ECO stage: SIGNOFF FAIL (hold, slew,
+       clock slew at TT, the netlist's input-port nets)
+     - +2.2 (sign-off, SS)
+     - 0
+     - -20.1 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 24,456 at detailed route
+     - Pin-edge clearance and late port registers
