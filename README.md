@@ -7,7 +7,7 @@ device. Completion entries are held back until every write of their ordering dom
 acknowledged or flushed, and are released in arrival order. The block is one flat level, `coniston`,
 in ASAP7 at 850 MHz with nine SRAM macros on an L-shaped outline.
 
-![Final layout, run f1](runs/011-final-f1.png)
+![Final layout, run f4](runs/014-final-f4.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, integration notes in
 `doc/integration.rst`, the review table in `doc/design_review.rst` and the ordering models in
