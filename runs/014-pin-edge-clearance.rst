@@ -167,7 +167,7 @@ capacitance and the port buffers now pass. Left:
 - Clock slew at TT: four pins of one leaf net of 25 sinks spread over 47 um; not repaired by the
   flow, which leaves clock nets to the tree builder.
 
-Layout of f4's final database (``make picture``; cells orange, the ECO's and repair's buffers green,
+Layout of f4's final database (``make picture``; flops orange, other cells green, taps grey,
 SRAMs blue, pins red):
 
 .. image:: 014-final-f4.png
