@@ -244,7 +244,11 @@ width.
 
 Every data port, the scan ports included, has its own BUFx2 next to its pin, placed after scan
 stitching, and the flow stops if a data port meets logic without one. The clock pins feed their trees
-directly. Run f1 predates this step, and 13 of its ports met logic with no buffer between.
+directly. Run f1 predates this step, and 13 of its ports met logic with no buffer between. In run
+f4's final netlist the 18 buffered input ports kept their pin on a net of another name, and the
+written netlist lost the connection from each such port to its buffer (the database, the GDS and
+its LVS are correct); the final stage now gives those nets the port's name, not yet judged by a
+run.
 
 Power
 =====
@@ -321,7 +325,10 @@ Drop
 
 Static drop within the block, from the bump to the cells, is held to 2% per rail at the typical
 corner, with every SRAM taken at 3 mW. Drops above the bumps (package and bump) add to it and belong
-to the NIC's own budget. The measured drop of the present grid will come from run f2's sign-off.
+to the NIC's own budget. Run f4's sign-off measured 11.7 mV (1.68%) on VDD and 9.97 mV (1.42%) on
+VSS at these bump sites, both worst at the 64x28 SRAM ``u_gate.u_required`` by the east edge (258.9,
+27.1 µm), with a block power of 81.54 mW at the typical corner. The SRAM currents are the
+specification's 3 mW each, not figures from their views, so the drop is an estimate.
 
 Scan
 ====
