@@ -160,7 +160,9 @@ capacitance and the port buffers now pass. Left:
   port's own name on the net inside the buffer; the netlist writer adds an assign for an output
   port but not for an input, so the written netlist has each such input driving the buffer's output
   net. The database is correct (LVS and the routing check pass on it). The final stage now renames
-  those nets (92dda93).
+  those nets (92dda93). Tried on f4's final database outside the flow: 18 nets renamed, and the
+  netlist written afterwards has ``hold16050`` reading ``scan_en`` and ``port_buffer_scan_en``
+  driving ``port_net_scan_en_int``; the sign-off has not judged it.
 - Hold: the ECO stage works in passes now (``ECO_PASSES``, 2), the second from the first's
   result, with an 8 ps target against the difference between the stage's view and the sign-off's.
 - Slew: the ECO stage now repairs on its own extraction, not on global-route estimates.
