@@ -173,3 +173,25 @@ Layout of f4's final database (``make picture``; flops orange, other cells green
 SRAMs blue, pins red):
 
 .. image:: 014-final-f4.png
+
+ECO in two passes (f4b, not finished)
+=====================================
+
+``make eco`` with the flow of 4d66dcd (two passes, slew repaired on the choose phase's
+extraction, hold target 8 ps on at most 800 endpoints) started at 19:04. Its first pass::
+
+    hold: 750 endpoints under 8.0 ps, 738 to buffer, 12 left for lack of setup slack or at a port
+    apply: slew violations on the extraction 294 before repair_design, 38 after
+    apply: slew violations in shift mode's case 38 before repair_design, 2 after
+    apply: 1179 cells new, resized or moved; 738 hold buffers, 2275 nets to route again
+    route: 20353 cells within 1.0 um of 1179 edited cells; 30551 of their nets' wires taken off
+
+Its detailed route ran 78,964 and 8,931 violations in rounds 0 and 1, then stopped on DRT-1231 (a
+scan input, ``u_issue.enqueue_data[292]`` SI, without access point) in round 2, 42 minutes in. The
+second attempt, with that cell's nets cleared as well, was stopped at 20:25: with a second pass to
+follow, the stage could not have reached a sign-off before the session's end. So f4b has no
+result, and the two-pass stage, the slew repair on the extraction and the final stage's renaming
+are not judged. What the attempt shows: an 8 ps target buffers ten times as many endpoints as
+f4's pass and clears a third of the block's nets; a stop on DRT-1231 late in a round costs the
+whole route again, so the retry list should be filled before the route (every pin of the
+neighbourhood checked for access) rather than after a stop.
