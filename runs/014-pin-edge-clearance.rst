@@ -189,7 +189,7 @@ extraction, hold target 8 ps on at most 800 endpoints) started at 19:04. Its fir
 Its detailed route ran 78,964 and 8,931 violations in rounds 0 and 1, then stopped on DRT-1231 (a
 scan input, ``u_issue.enqueue_data[292]`` SI, without access point) in round 2, 42 minutes in. The
 second attempt, with that cell's nets cleared as well, was stopped at 20:25: with a second pass to
-follow, the stage could not have reached a sign-off before the session's end. So f4b has no
+follow, the stage would not have ended in time for a sign-off in this record. So f4b has no
 result, and the two-pass stage, the slew repair on the extraction and the final stage's renaming
 are not judged. What the attempt shows: an 8 ps target buffers ten times as many endpoints as
 f4's pass and clears a third of the block's nets; a stop on DRT-1231 late in a round costs the
