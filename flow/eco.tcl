@@ -29,6 +29,10 @@ if {$phase eq "check"} {
   load_design 5_4_eco_in.odb 5_route.sdc
 }
 set_propagated_clock [all_clocks]
+# The flow's own steps set the don't-use list each; a session of its own must too. Without it, run
+# f4's repair in this stage put 22 HB1xp67 and one NAND2xp33 cell, both off the approved list, into
+# the final netlist (make cell-list-final).
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PROJECT_DIR)/flow/layer_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
