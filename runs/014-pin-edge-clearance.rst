@@ -174,6 +174,33 @@ SRAMs blue, pins red):
 
 .. image:: 014-final-f4.png
 
+Project scripts on f4's final database
+======================================
+
+The project's scripts ran on f4's final database after the two-pass ECO was stopped, each as
+``make TARGET -o build/coniston/stamps/final.done`` so that no stage ran again (the ECO's inputs had
+changed since f4):
+
+- ``cell-list-final``: FAIL, 2 off-list cell types: 22 HB1xp67 and one NAND2xp33 (LVT), both put in
+  by the ECO stage's repair, whose sessions did not set the don't-use list (the router's filled
+  database had none of either). 81,911 standard cells: RVT 81.74%, LVT 17.21%, SLVT 1.05%. The
+  stage now sets the list (730f671).
+- ``xcheck-final``: PASS, no control output unknown in 704 cycles after reset.
+- ``scan-shift``: FAIL, 20 mismatches, all at the last flop of chain 9,
+  ``u_tracker1.tail_select[68]``, whose clock comes through one of the tree step's port-balance
+  buffers (BUFx4f) while its scan input comes from ``u_gate.release_address[23]`` on a gated
+  branch; the other 15 chains shift. The simulation has no cell delays, so a capture clock with
+  more cells than its launch clock can take the new value in the same edge; whether that is the
+  cause was not checked.
+- ``clock-groups``: ran at all three corners; clk's 23,757 registers arrive from 351.5 to 563.5 ps
+  (mean 453.8 ps) at SS; the receive group's 1,413 port registers from 426.4 to 484.1 ps.
+- ``views-check``: FAIL at every corner: setup and hold of ``scan_in[0]`` on ``reg_clk`` differ by
+  60.6 / 39.5 / 28.1 ps (SS / TT / FF) between the model and STA of the written netlist, and
+  ``rx_ready``'s clock-to-out by 2.4 to 2.8 ps against 2.0 ps. The model is written from the
+  database and the check times the written netlist, in which ``scan_in[0]`` reaches its loads
+  without the port buffer and hold buffers (the input-port naming above); the ``rx_ready`` miss
+  is not explained. ``views-check-test``: PASS (the model from a 10%-high SPEF fails).
+
 ECO in two passes (f4b, not finished)
 =====================================
 
