@@ -19,10 +19,13 @@ The design is **not signed off**. Run f4 (commits 653f69c to aedb3b8, run record
 clearance and late port registers") is the first to route with no violation and the second with a
 full sign-off: SIGNOFF FAIL, with routing, DRC, LVS, IR drop, setup at SS and port skew passing for
 the first time. Its misses (hold at TT and FF, data slew, clock slew at TT on four pins, and the
-final netlist's buffered input ports) are in `signoff/pending` with their figures. The fixes made
-after that sign-off (the ECO stage in two passes, repairing on its own extraction; the final
-stage's net names; commits 587949d to 4d66dcd) were running when this README was written and are not
-yet judged. Figures are from the README's commit unless a row names another.
+final netlist's buffered input ports) are in `signoff/pending` with their figures. Of the
+project's scripts on f4's final database, the four-state check and the clock-group report pass; the
+cell-list report (23 off-list cells from the ECO stage), the scan shift (one flop of chain 9) and
+the views check fail. The fixes made after that sign-off (the ECO stage in two passes, repairing on
+its own extraction, with the don't-use list; the final stage's net names; commits 587949d to
+730f671) are not judged: their first run (f4b) stopped on DRT-1231 in the ECO's route and was not
+finished. Figures are from the README's commit unless a row names another.
 
 CI: `.ci/run` on a clean clone of f13ae45 passed 14 of 14 steps in 760 s (12.7 minutes), with the
 flow's placement and clock-tree stages of run f4 running beside it. Global placement (562 s at 8
@@ -38,7 +41,7 @@ threads there) is most of it.
 | coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, run f4, aedb3b8 |
 | gate simulation, final netlist | all runs pass | 24 of 24 items pass | sign-off gatesim, run f4, aedb3b8 |
 | standard cells | about 50,000 | 61,833 at DOMAINS = 128, the lowest accepted | synthesis, a682a08 (sign-off size, run f4) |
-| off-list instances | none | 0 on the synthesized netlist and on the final netlist | cell-list report, CI on f13ae45; run f1 |
+| off-list instances | none | 0 on the synthesized netlist; 23 in f4's final netlist (22 HB1xp67, one NAND2xp33, from the ECO stage's repair) | cell-list report, CI on f13ae45; `make cell-list-final`, run f4 |
 | SLVT share | at most 28% | 1.05% of cells after the ECO's swaps | ECO report, run f4 |
 | starting utilization over the L | 53% | 53.3% | floorplan, run p3 |
 | die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 47,633 (267.3 x 178.2 um) | sign-off goals, run f4, aedb3b8 |
@@ -58,10 +61,10 @@ threads there) is most of it.
 | IR drop (sign-off) | at most 2.0% | VDD 1.68% (11.7 mV), VSS 1.42% (9.97 mV), both at the `u_gate.u_required` SRAM; power 81.54 mW | sign-off, run f4, aedb3b8 |
 | IR drop, own estimate before routing | at most 2.0% | VDD and VSS 14.1 mV (2.02%) with the M8 straps as built (0.544 um); the final stage widens them | `make drop-estimate`, run f4 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
-| four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f1 |
-| scan shift through 16 chains | every chain shifts | pass on the final netlist (1,509 shifts, 380,112 stage checks, 0 errors) | `make scan-shift`, run f1 |
+| four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f4 |
+| scan shift through 16 chains | every chain shifts | 15 chains pass; chain 9 fails at its last flop (20 mismatches in 1,509 shifts); f1 passed | `make scan-shift`, run f4 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
-| timing models against the block | setup, hold and clock-to-out within 2 ps on 22 sample ports | setup and hold within 0.01 ps; clock-to-out 6 of 22 miss by 2.3 to 22 ps on ports with no output buffer in f1; a model from a 10%-high SPEF fails | `scripts/views_check.tcl` on f1's database with the fixed writer, 33c8a47 |
+| timing models against the block | setup, hold and clock-to-out within 2 ps on 22 sample ports | setup and hold of `scan_in[0]` off by 28 to 61 ps (the written netlist's input-port nets); `rx_ready` clock-to-out off by 2.4 to 2.8 ps; a model from a 10%-high SPEF fails | `make views-check`, `views-check-test`, run f4 |
 
 Closed: the specification and review table; the Murphi models; the full-size RTL with DOMAINS set
 from the first synthesis; the bench with its reference model, mutants, coverage and the proof for
@@ -92,14 +95,20 @@ Open:
 - The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the
   connections between the units were read from the top level, not checked by a tool.
-- The project's own scripts (cell-list report of the final netlist, four-state check, scan shift,
-  views and their check, clock groups) have not run on f4's final database; their last figures are
-  f1's.
+- Project scripts on f4's final database: the cell-list report finds 23 off-list cells put in by
+  the ECO stage's repair, whose sessions did not set the don't-use list (now set, 730f671, not yet
+  run); the scan shift fails at the last flop of chain 9, whose clock passes a port-balance delay
+  buffer (a race in the delay-free simulation is suspected, not checked); the views check fails on
+  `scan_in[0]` (the written netlist's input-port nets) and by 0.4 to 0.8 ps beyond its 2 ps
+  tolerance on `rx_ready`.
+- The ECO stage's route can stop on DRT-1231 late in a round (f4b: round 2, 42 minutes in), and a
+  retry starts the route again; the pins near the edits should be checked for access before the
+  route.
 - Release 1.0 waits for a sign-off without misses; `make signoff` has not run from a clean checkout.
 
-Next: judge run f4b (the ECO's two passes and the final stage's net names) by a full sign-off and
-the project's scripts, then a run from placement with the port-buffer naming fixed at its root and
-a smaller clock cluster diameter.
+Next: the ECO stage with its pins checked for access before its route, then a full sign-off and the
+project's scripts on its result; a run from placement with the port-buffer naming fixed at its root
+and a smaller clock cluster diameter.
 
 RTL freeze: commit a682a08 holds the RTL that these runs used (DOMAINS = 128, 61,833 synthesized
 cells, outline 267.3 x 178.2 um with the notch from (160.38, 98.01), 53.3% starting utilization over
