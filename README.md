@@ -36,7 +36,7 @@ threads there) is most of it.
 | throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | sign-off goals, run f4, aedb3b8 |
 | receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | sign-off goals, run f4, aedb3b8 |
 | bench runs | all pass | 16 of 16 items | sign-off bench, run f4, aedb3b8 |
-| mutants | 85% of 30, 70% of 20 | both bars pass; the one survivor of the control draw (97) is the message-end mutant | sign-off mutants, run f4, aedb3b8 |
+| mutants | 85% of 30, 70% of 20 | both bars pass; one survivor in the control draw (97: `!s3_completion` stuck at 1 in `coniston_domain_state.sv` line 84) | sign-off mutants, run f4, aedb3b8 |
 | the surviving mutant of the control draw | caught by a test | not caught; proved equivalent by `make mutant-proof` | CI on f13ae45 |
 | coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, run f4, aedb3b8 |
 | gate simulation, final netlist | all runs pass | 24 of 24 items pass | sign-off gatesim, run f4, aedb3b8 |
