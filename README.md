@@ -27,9 +27,9 @@ its own extraction, with the don't-use list; the final stage's net names; commit
 730f671) are not judged: their first run (f4b) stopped on DRT-1231 in the ECO's route and was not
 finished. Figures are from the README's commit unless a row names another.
 
-CI: `.ci/run` on a clean clone of f13ae45 passed 14 of 14 steps in 760 s (12.7 minutes), with the
-flow's placement and clock-tree stages of run f4 running beside it. Global placement (562 s at 8
-threads there) is most of it.
+CI: `.ci/run` on a clean clone of 730f671 passed 14 of 14 steps in 889 s (14.8 minutes) with
+nothing beside it; on f13ae45 it passed in 760 s with run f4's placement and tree running beside
+it. Global placement (562 s at 8 threads on f13ae45) is most of it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -76,7 +76,7 @@ clock drivers, cloned clock gates and port registers balanced on both sides (run
 passes at every corner); global routing without overflow; detailed routing to no violation, with
 DRC and LVS clean by the sign-off (run f4); setup at every corner by the sign-off (run f4); an ECO
 stage that runs through on the routed database and is part of `make` (`ECO=1` by default); CI at
-12.7 minutes with coverage among its sign-off checks; the timing-model check of the views
+14.8 minutes with coverage among its sign-off checks; the timing-model check of the views
 (`make views-check`, with its failing case) and the clock-group report (`make clock-groups`).
 
 Open:
