@@ -337,6 +337,90 @@ if {$phase eq "apply"} {
   set balance_buffers [eco_balance_apply $clock_file]
   puts $report "apply: $balance_buffers delay buffers ahead of early port registers, $::eco_balance_moved late port registers moved one level up the tree"
 
+  # CLOCK LEAF SPLIT
+  # The sign-off bounds the slew at the registers' clock pins at 60 ps at TT. Run f4 missed it on one
+  # leaf net, clknet_leaf_6_clk_regs: one BUFx12f driving 25 registers spread over 47 x 12 um, whose
+  # far end read 82.2 ps at SS on the sign-off's extraction and 76.0 ps at TT; the next leaf, at
+  # 73.5 ps at SS, passed at TT. A leaf net whose worst register clock pin reads over
+  # clock_split_slew_ps at the slow corner here is split in two: a copy of its driver, on the same
+  # input net (so at the same depth of the tree), takes the half of the sinks farther from the
+  # driver and stands at their centre. The margin below the 73.5 ps that passed covers the
+  # difference between this stage's extraction and the sign-off's.
+  set clock_split_slew_ps 65.0
+  set split_count 0
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      lappend sinks $iterm
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match *ICG* [[[$iterm getInst] getMaster] getName]]} { continue }
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} { continue }
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+    }
+    if {$worst <= $clock_split_slew_ps || $driver eq "" || [llength $sinks] < 2} { continue }
+    set driver_inst [$driver getInst]
+    set driver_master [$driver_inst getMaster]
+    if {[llength [$driver_inst getITerms]] < 2 || ![string match BUF* [$driver_master getName]]} { continue }
+    lappend split_nets "[$net getName] ([format %.1f $worst] ps, [llength $sinks] sinks)"
+    lassign [$driver_inst getLocation] dx dy
+    # Split along the longer side of the sinks' spread, at the median.
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set ordered {}
+    foreach iterm $sinks {
+      lappend ordered [list [lindex [$iterm getAvgXY] $axis] $iterm]
+    }
+    set ordered [lsort -integer -index 0 $ordered]
+    set half [expr {[llength $ordered] / 2}]
+    set low [lrange $ordered 0 [expr {$half - 1}]]
+    set high [lrange $ordered $half end]
+    set driver_pos [expr {$axis == 1 ? $dx : $dy}]
+    set far [expr {abs([lindex $low 0 0] - $driver_pos) > abs([lindex $high end 0] - $driver_pos) ? $low : $high}]
+    set input_net ""
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_net [$iterm getNet] }
+    }
+    if {$input_net eq ""} { continue }
+    set clone [odb::dbInst_create $block $driver_master eco_clock_split_$split_count]
+    set clone_net [odb::dbNet_create $block eco_clock_split_net_$split_count]
+    $clone_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $clone_net setNonDefaultRule [$net getNonDefaultRule] }
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect $input_net }
+      if {[$iterm isOutputSignal]} { $iterm connect $clone_net }
+    }
+    set sx 0
+    set sy 0
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $clone setPlacementStatus PLACED
+    incr split_count
+  }
+  puts $report "apply: $split_count clock leaf nets over $clock_split_slew_ps ps at the slow corner split in two: [join $split_nets {, }]"
+
   set hold_buffer BUFx2_ASAP7_75t_R
   set inserted 0
   foreach pin_name $chosen {
@@ -416,13 +500,18 @@ if {$phase eq "route"} {
   # NEIGHBOURS OF THE EDITED CELLS
   # On run f4's routed database the first attempt stopped on DRT-1231 at a register's D pin beside
   # the edits: a new or moved cell had taken the room that the kept wires of its neighbours' nets
-  # left for that pin's access. Every signal net of each cell within eco_clear_margin of a new,
-  # resized or moved cell loses its wires before the first attempt, and keeps its guides.
+  # left for that pin's access. Every signal net of each cell in the same row as a new, resized or
+  # moved cell, and within eco_clear_margin of it along the row, loses its wires before the first
+  # attempt, and keeps its guides. The router forms its pin access patterns along a row, from each
+  # cell and its neighbours there. Run f4's pass took the margin in both directions (about four rows
+  # above and below): 17 cells for each edit, and for f4b's 1,179 edits 30,551 nets, a third of the
+  # block, which its router met with 78,964 violations in round 0 and did not finish in 42 minutes.
   set eco_clear_margin [ord::microns_to_dbu 1.0]
   set bucket_size [ord::microns_to_dbu 10.0]
   set buckets [dict create]
+  # SRAMs are no row's cells: their pins sit on M4 with their own access.
   foreach inst [$block getInsts] {
-    if {[string match *FILLER* [[$inst getMaster] getName]]} { continue }
+    if {[string match *FILLER* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} { continue }
     set box [$inst getBBox]
     for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
       for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
@@ -439,15 +528,16 @@ if {$phase eq "route"} {
     if {$inst eq "NULL"} { continue }
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $eco_clear_margin}]
-    set y0 [expr {[$box yMin] - $eco_clear_margin}]
+    set y0 [$box yMin]
     set x1 [expr {[$box xMax] + $eco_clear_margin}]
-    set y1 [expr {[$box yMax] + $eco_clear_margin}]
+    set y1 [$box yMax]
     for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
       for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
         if {![dict exists $buckets "$bx $by"]} { continue }
         foreach other [dict get $buckets "$bx $by"] {
           set obox [$other getBBox]
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} { continue }
+          # Along the row the margin counts; across it the boxes must overlap, not only touch.
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} { continue }
           dict set neighbours [$other getName] $other
         }
       }
@@ -465,7 +555,7 @@ if {$phase eq "route"} {
       }
     }
   }
-  puts $report "route: [dict size $neighbours] cells within [ord::dbu_to_microns $eco_clear_margin] um of [llength $moved] edited cells; $cleared_near of their nets' wires taken off"
+  puts $report "route: [dict size $neighbours] cells in the row of [llength $moved] edited cells and within [ord::dbu_to_microns $eco_clear_margin] um of them along it; $cleared_near of their nets' wires taken off"
   flush $report
 
   # The router's message (DRT-1231, a pin without access point) names the pin in the log only; the
