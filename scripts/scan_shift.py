@@ -121,6 +121,31 @@ def main():
     cells = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_*.v"))) + [os.path.join(kit, "empty.v")]
     if len(cells) < 6 or not all(os.path.isfile(cell) for cell in cells):
         fail(f"kit cell models missing in {kit}")
+    # UNIT DELAY ON THE REGISTERS
+    # The kit's models have no delay, so a clock edge reaches each register in delta steps only, one a
+    # buffer or gate of its clock path. A register whose clock passes more cells than the one ahead of
+    # it in its chain then loads that register's new value in the same edge: run f4's final netlist
+    # lost one stage of chain 9 so at its last register, whose clock came through an extra port-balance
+    # buffer. That is the simulation's race, not the layout's timing, which the sign-off's hold check
+    # in shift mode judges. The bench therefore reads a copy of the kit's sequential models, made here
+    # in the work folder, whose flop and latch outputs change 10 ps after their clock: every clock edge
+    # has then reached every register (in zero time) before any register's output moves. The clock
+    # gates keep their zero delay, since theirs is a clock, not data.
+    sequential = [cell for cell in cells if "_SEQ_" in os.path.basename(cell)]
+    if len(sequential) != 1:
+        fail(f"expected one sequential model file in {kit}, found {len(sequential)}")
+    with open(sequential[0]) as handle:
+        source = handle.read()
+    delayed, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #0.01 (\2, \3);", source, flags=re.M)
+    if count < 20:
+        fail(f"{sequential[0]}: {count} register outputs found to delay, expected every flop and latch")
+    unit_delay = os.path.join(arguments.work, "seq_unit_delay.v")
+    os.makedirs(arguments.work, exist_ok=True)
+    with open(unit_delay, "w") as handle:
+        handle.write("// Written by scripts/scan_shift.py from the kit's sequential models: register outputs delayed 10 ps.\n")
+        handle.write(delayed)
+    cells = [unit_delay if cell == sequential[0] else cell for cell in cells]
+    print(f"{count} register outputs of the kit's sequential models delayed by 10 ps for the bench")
     models = sorted(glob.glob("models/*.sv"))
     if not models:
         fail("no macro models in models/")
