@@ -354,7 +354,10 @@ if {$phase eq "apply"} {
     set driver ""
     set sinks {}
     set worst 0.0
+    # Nets with a do-not-touch cell on them (the SRAM clock drivers) stay as built.
+    set fixed 0
     foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} { set fixed 1 }
       if {[$iterm isOutputSignal]} {
         set driver $iterm
         continue
@@ -366,7 +369,7 @@ if {$phase eq "apply"} {
       set slew [get_property $pin slew_max]
       if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
     }
-    if {$worst <= $clock_split_slew_ps || $driver eq "" || [llength $sinks] < 2} { continue }
+    if {$fixed || $worst <= $clock_split_slew_ps || $driver eq "" || [llength $sinks] < 2} { continue }
     set driver_inst [$driver getInst]
     set driver_master [$driver_inst getMaster]
     if {[llength [$driver_inst getITerms]] < 2 || ![string match BUF* [$driver_master getName]]} { continue }
@@ -397,8 +400,14 @@ if {$phase eq "apply"} {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input_net [$iterm getNet] }
     }
     if {$input_net eq ""} { continue }
-    set clone [odb::dbInst_create $block $driver_master eco_clock_split_$split_count]
-    set clone_net [odb::dbNet_create $block eco_clock_split_net_$split_count]
+    # A later pass finds the names of an earlier one's copies taken.
+    set split_index $split_count
+    while {[$block findInst eco_clock_split_$split_index] ne "NULL" \
+        || [$block findNet eco_clock_split_net_$split_index] ne "NULL"} {
+      incr split_index
+    }
+    set clone [odb::dbInst_create $block $driver_master eco_clock_split_$split_index]
+    set clone_net [odb::dbNet_create $block eco_clock_split_net_$split_index]
     $clone_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} { $clone_net setNonDefaultRule [$net getNonDefaultRule] }
     foreach iterm [$clone getITerms] {
