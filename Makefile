@@ -191,12 +191,11 @@ ECO_ROUTE_ATTEMPTS ?= 6
 # re-route, which can leave new misses (run f4's first pass: hold -12.1 ps
 # on 74 endpoints before, -20.1 ps on 28 after). Each further pass starts
 # from the previous one's result, until one leaves no negative slack, up to
-# this many passes. One pass for now: in run f4c the second pass stopped in
-# its apply phase, where repair_design could not build a net's tree from the
-# first pass's global routes (RSZ-0074, 47 of 48 pins reached), after
-# EST-0026 on scan inputs whose routes the first pass had left out of the
-# guides.
-ECO_PASSES ?= 1
+# this many passes. In run f4c the second pass first stopped in its apply
+# phase, where repair_design could not build a net's tree from the first
+# pass's global routes (RSZ-0074, 47 of 48 pins reached); the phase now falls
+# back to placement estimates there (flow/eco.tcl).
+ECO_PASSES ?= 2
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PASSES=$(ECO_PASSES))

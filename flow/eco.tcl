@@ -294,7 +294,22 @@ if {$phase eq "apply"} {
     read_spef -corner $corner $choose_spef
   }
   set electrical_before [sta::max_slew_violation_count]
-  repair_design {*}$repair_design_args
+  # From a database that an earlier pass routed, the stored global routes can miss pins (run f4c's
+  # second pass: EST-0026 on scan inputs, then RSZ-0074, a net's tree from its global routes
+  # reaching 47 of its 48 pins, which stopped repair_design before it changed anything). The
+  # repair then falls back to placement estimates for the nets that it changes; the extraction is
+  # read again over them.
+  if {[catch {repair_design {*}$repair_design_args} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts $report "apply: repair_design on global-route estimates stopped ([lindex [split $message \n] 0]); placement estimates instead"
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $choose_spef
+    }
+    repair_design {*}$repair_design_args
+  }
   set electrical_after [sta::max_slew_violation_count]
   puts $report "apply: slew violations on the extraction $electrical_before before repair_design, $electrical_after after"
 
