@@ -284,3 +284,29 @@ Makefile target.
      - The macro grid keeps a strip 2 µm wide along each pin edge free of its M5 and M6 straps and of
        vias from M4 up (*Coniston-CIS design plan*, Power grid).
      - Detailed route of run f4 to no violation; sign-off ``ir`` and ``drc`` on its final database.
+   * - D11
+     - One register leaf of the clk tree, a BUFx12f driving 25 registers spread over 47 x 12 µm, gave
+       its far registers 76.0 ps of clock slew at TT in run f4, against 60 ps.
+     - Blocks the clock sign-off (clock slew)
+     - The ECO stage splits a leaf net whose worst register clock pin reads over 65 ps at SS: a copy of
+       its driver, on the same input net, takes the farther half of its sinks (*Coniston-CIS design
+       plan*, clk tree).
+     - Sign-off ``clocks`` on the final database of run f4c (clock slew 52.6 ps).
+   * - D12
+     - The port-buffer step moved each buffered input port onto a new net and left the port's name
+       on the net behind the buffer. The netlist writer adds no assign for an input, so run f4's
+       written netlist left 18 hold-buffer inputs undriven and gave 18 nets two drivers (the scan
+       inputs and ``scan_en`` among them), and the timing model of ``scan_in[0]`` was 28 to 61 ps off.
+     - Blocks the netlist sign-off and the hand-off views
+     - The final stage gives each buffered input port's net the port's name before the netlist is
+       written.
+     - Sign-off ``structure`` on the final database of run f4c.
+   * - D13
+     - The scan shift simulation had no cell delays, so a register whose clock passes one more buffer
+       than the register ahead of it in its chain took that register's new value in the same edge:
+       run f4's final netlist failed at the last flop of chain 9.
+     - Blocks the scan shift check
+     - The simulation reads the kit's sequential models with register outputs delayed 10 ps; the
+       timing of each scan hop is the shift mode's hold check.
+     - ``make scan-shift`` on run f4's final netlist (16 chains, 0 errors) and ``make
+       scan-shift-test`` (the swapped chain file fails).

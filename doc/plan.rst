@@ -427,6 +427,14 @@ clock gate never takes on registers this way. On f4 that moved 310 registers on 
 brought the latest to 49.5 ps after the mean. The ECO stage repeats both sides on the extracted
 routed database.
 
+The tree builder sizes a leaf by its sinks, not by their spread: in run f4 one leaf, a BUFx12f
+driving 25 registers over 47 x 12 µm, gave its far registers 76.0 ps of slew at TT. The ECO stage
+splits each leaf net whose worst register clock pin reads over 65 ps at SS on its own extraction (the
+leaf above read 82.2 ps at SS, and the next worst, 73.5 ps, passed at TT): a copy of its driver on
+the same input net, so at the same depth, takes the half of the sinks farther from the driver and
+stands at their centre. Nets with a do-not-touch cell, the SRAM clock drivers, stay as built. In run
+f4c four leaves were split and the worst clock-pin slew at TT was 52.6 ps.
+
 SRAM clock drivers
 ------------------
 

@@ -261,3 +261,14 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 0 (sign-off)
      - 24,456 at detailed route
      - Pin-edge clearance and late port registers
+   * - f4c
+     - 00d116d to 87180e3
+     - ECO stage's first pass on f4's routed database (three route attempts, two DRT-1231 stops),
+       full sign-off: SIGNOFF FAIL (hold at TT and FF, data slew on one net)
+     - +1.7 (sign-off, SS)
+     - 0
+     - -12.2 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 56,951 at the ECO's detailed route
+     - ECO passes on run f4's routed database

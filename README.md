@@ -15,17 +15,16 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 
 ## Status
 
-The design is **not signed off**. Run f4 (commits 653f69c to aedb3b8, run record "Pin-edge
-clearance and late port registers") is the first to route with no violation and the second with a
-full sign-off: SIGNOFF FAIL, with routing, DRC, LVS, IR drop, setup at SS and port skew passing for
-the first time. Its misses (hold at TT and FF, data slew, clock slew at TT on four pins, and the
-final netlist's buffered input ports) are in `signoff/pending` with their figures. Of the
-project's scripts on f4's final database, the four-state check and the clock-group report pass; the
-cell-list report (23 off-list cells from the ECO stage), the scan shift (one flop of chain 9) and
-the views check fail. The fixes made after that sign-off (the ECO stage in two passes, repairing on
-its own extraction, with the don't-use list; the final stage's net names; commits 587949d to
-730f671) are not judged: their first run (f4b) stopped on DRT-1231 in the ECO's route and was not
-finished. Figures are from the README's commit unless a row names another.
+The design is **not signed off**. Run f4c (run record "ECO passes on run f4's routed database")
+is the latest full sign-off: the ECO stage's first pass on run f4's routed database (commits
+00d116d to 87180e3), SIGNOFF FAIL with 24 checks passing. Routing, DRC, LVS, IR drop, setup at
+every corner, port skew, clock slew and the netlist's structure pass; hold at TT and FF and data
+slew on one repair net are open, in `signoff/pending` with their figures. Of the project's scripts
+on f4c's final database, the cell-list report, the four-state check and the scan shift pass; the
+views check has not run on it. The ECO stage's second pass (161 hold endpoints, the slew repair of
+that net) stopped in f4c on RSZ-0074; its fix (0a5c847) is in the flow but its run (f4d) had not
+finished its route when this README was written. Figures are from the commits that each row
+names.
 
 CI: `.ci/run` on a clean clone of 730f671 passed 14 of 14 steps in 889 s (14.8 minutes) with
 nothing beside it; on f13ae45 it passed in 760 s with run f4's placement and tree running beside
@@ -33,36 +32,36 @@ it. Global placement (562 s at 8 threads on f13ae45) is most of it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | sign-off goals, run f4, aedb3b8 |
-| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | sign-off goals, run f4, aedb3b8 |
-| bench runs | all pass | 16 of 16 items | sign-off bench, run f4, aedb3b8 |
-| mutants | 85% of 30, 70% of 20 | both bars pass; one survivor in the control draw (97: `!s3_completion` stuck at 1 in `coniston_domain_state.sv` line 84) | sign-off mutants, run f4, aedb3b8 |
+| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | sign-off goals, run f4c, 87180e3 |
+| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | sign-off goals, run f4c, 87180e3 |
+| bench runs | all pass | 16 of 16 items | sign-off bench, run f4c, 87180e3 |
+| mutants | 85% of 30, 70% of 20 | both bars pass; one survivor in the control draw (97: `!s3_completion` stuck at 1 in `coniston_domain_state.sv` line 84) | sign-off mutants, run f4c, 87180e3 |
 | the surviving mutant of the control draw | caught by a test | not caught; proved equivalent by `make mutant-proof` | CI on f13ae45 |
-| coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, run f4, aedb3b8 |
-| gate simulation, final netlist | all runs pass | 24 of 24 items pass | sign-off gatesim, run f4, aedb3b8 |
+| coverage | 90% of lines and branches | 3 of 3 items pass | sign-off coverage, run f4c, 87180e3 |
+| gate simulation, final netlist | all runs pass | 24 of 24 items pass | sign-off gatesim, run f4c, 87180e3 |
 | standard cells | about 50,000 | 61,833 at DOMAINS = 128, the lowest accepted | synthesis, a682a08 (sign-off size, run f4) |
-| off-list instances | none | 0 on the synthesized netlist; 23 in f4's final netlist (22 HB1xp67, one NAND2xp33, from the ECO stage's repair) | cell-list report, CI on f13ae45; `make cell-list-final`, run f4 |
-| SLVT share | at most 28% | 1.05% of cells after the ECO's swaps | ECO report, run f4 |
+| off-list instances | none | 0 on the synthesized netlist; 0 in f4c's final netlist (82,821 cells: RVT 81.83%, LVT 17.12%, SLVT 1.04%) | cell-list report, CI on f13ae45; `make cell-list-final`, run f4c, 87180e3 |
+| SLVT share | at most 28% | 1.04% of cells | `make cell-list-final`, run f4c, 87180e3 |
 | starting utilization over the L | 53% | 53.3% | floorplan, run p3 |
-| die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 47,633 (267.3 x 178.2 um) | sign-off goals, run f4, aedb3b8 |
+| die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 47,633 (267.3 x 178.2 um) | sign-off goals, run f4c, 87180e3 |
 | setup at SS after the clock tree | no negative slack | -10.8 ps (TNS -12.1 ps), 4,349 hold buffers | run f4, 14dadb1 |
 | port registers after the tree (own measure, tree-step wire estimates) | within 58.8 ps of the mean | -31.3 to +49.5 ps with 199 delay buffers and 310 registers moved up (-98.1 to +64.4 before) | run f4, 14dadb1 |
 | global route overflow | none | 0 (39.7% of tracks) | run f4, 14dadb1 |
 | setup and hold at global route | no negative slack | setup -15.8 ps (TNS -25.4 ps) at ICG enables, hold +1.4 ps | run f4, 14dadb1 |
 | detailed routing | no violations | 0 after round 19 (51,374 in round 0), 71 minutes at 12 threads | run f4, 14dadb1 |
-| routing, DRC, LVS (sign-off) | clean | 0 opens, 0 shorts, 0 router violations; 0 DRC violations (258 rules, 98 of 486 windows); LVS 0 shorts, 0 opens | sign-off, run f4, aedb3b8 |
-| setup, routed (sign-off) | no negative slack | +2.2 ps at SS, +157.3 ps at TT, +242.4 ps at FF | sign-off, run f4, aedb3b8 |
-| hold, routed (sign-off) | no negative slack | -7.6 / -16.7 / -20.1 ps at SS / TT / FF (1, 3, 129 endpoints in `func`; 141 at FF in `shift`) | sign-off, run f4, aedb3b8 |
-| port skew (sign-off) | within 5% of the period (58.8 ps) of the mean | 48.2 / 29.9 / 25.2 ps at SS / TT / FF, none over | sign-off, run f4, aedb3b8 |
-| clock pin slew at TT (sign-off) | at most 60 ps | 75.97 ps on 4 of 23,763 pins | sign-off, run f4, aedb3b8 |
-| data slew (sign-off) | at most 320 ps | 134 / 64 / 91 pins over at SS / TT / FF, worst 0.37 ns | sign-off, run f4, aedb3b8 |
-| capacitance, port buffers (sign-off) | within limits; every port buffered | pass | sign-off, run f4, aedb3b8 |
-| netlist structure (sign-off) | no undriven input, no fighting drivers | 18 undriven hold-buffer inputs, 18 nets with two drivers (buffered input ports) | sign-off, run f4, aedb3b8 |
-| IR drop (sign-off) | at most 2.0% | VDD 1.68% (11.7 mV), VSS 1.42% (9.97 mV), both at the `u_gate.u_required` SRAM; power 81.54 mW | sign-off, run f4, aedb3b8 |
+| routing, DRC, LVS (sign-off) | clean | 0 opens, 0 shorts, 0 router violations; 0 DRC violations (258 rules); LVS 0 shorts, 0 opens | sign-off, run f4c, 87180e3 |
+| setup, routed (sign-off) | no negative slack | +1.7 ps at SS (dev_ready to a device-queue clock-gate enable), +157.2 ps at TT, +241.2 ps at FF | sign-off, run f4c, 87180e3 |
+| hold, routed (sign-off) | no negative slack | +6.4 ps at SS; -6.3 ps at TT (1 endpoint); -12.2 ps at FF (48 endpoints in `func`, 49 in `shift`) | sign-off, run f4c, 87180e3 |
+| port skew (sign-off) | within 5% of the period (58.8 ps) of the mean | 49.2 ps at SS, none over | sign-off, run f4c, 87180e3 |
+| clock pin slew at TT (sign-off) | at most 60 ps | 52.6 ps (run f4: 75.97 ps on 4 pins, before the ECO stage split four leaf nets) | sign-off, run f4c, 87180e3 |
+| data slew (sign-off) | at most 320 ps | 98 / 91 / 103 pins over at SS / TT / FF, worst 0.425 / 0.426 / 0.441 ns, at the test enables of the domain clock gates on one repair net | sign-off, run f4c, 87180e3 |
+| capacitance, port buffers (sign-off) | within limits; every port buffered | pass | sign-off, run f4c, 87180e3 |
+| netlist structure (sign-off) | no undriven input, no fighting drivers | pass (f4: 18 undriven hold-buffer inputs, 18 nets with two drivers) | sign-off, run f4c, 87180e3 |
+| IR drop (sign-off) | at most 2.0% | VDD 1.68% (11.7 mV), VSS 1.42% (9.97 mV), both at the `u_gate.u_required` SRAM; power 81.68 mW | sign-off, run f4c, 87180e3 |
 | IR drop, own estimate before routing | at most 2.0% | VDD and VSS 14.1 mV (2.02%) with the M8 straps as built (0.544 um); the final stage widens them | `make drop-estimate`, run f4 |
 | SRAM clock pin slew | at most 60 ps at TT | 15 to 28 ps from FF to SS | run c3 |
-| four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f4 |
-| scan shift through 16 chains | every chain shifts | 15 chains pass; chain 9 fails at its last flop (20 mismatches in 1,509 shifts); f1 passed | `make scan-shift`, run f4 |
+| four-state check after reset, final netlist | no control output unknown | pass (704 cycles) | `make xcheck-final`, run f4c, 87180e3 |
+| scan shift through 16 chains | every chain shifts | 16 chains pass (1,509 shifts, 0 errors), with register outputs delayed 10 ps in the bench; the swapped chain file fails | `scripts/scan_shift.py` on f4c's final database, 14a0679 |
 | ordering models | no property fails | both pass; 16 broken variants fail | make model, 4791cf1 |
 | timing models against the block | setup, hold and clock-to-out within 2 ps on 22 sample ports | setup and hold of `scan_in[0]` off by 28 to 61 ps (the written netlist's input-port nets); `rx_ready` clock-to-out off by 2.4 to 2.8 ps; a model from a 10%-high SPEF fails | `make views-check`, `views-check-test`, run f4 |
 
@@ -71,44 +70,46 @@ from the first synthesis; the bench with its reference model, mutants, coverage 
 the one equivalent mutant; the cell-list script and its report; the constraints for the `func` and
 `shift` modes; the L floorplan with macro, pin and grid placement, every pin on its layer's tracks,
 and scan stitching; a power grid derived from a drop analysis, whose macro grid keeps each SRAM's
-pin edge free (run f4: IR drop within 2% by the sign-off); a designed clock tree with its own SRAM
-clock drivers, cloned clock gates and port registers balanced on both sides (run f4: port skew
-passes at every corner); global routing without overflow; detailed routing to no violation, with
-DRC and LVS clean by the sign-off (run f4); setup at every corner by the sign-off (run f4); an ECO
-stage that runs through on the routed database and is part of `make` (`ECO=1` by default); CI at
-14.8 minutes with coverage among its sign-off checks; the timing-model check of the views
-(`make views-check`, with its failing case) and the clock-group report (`make clock-groups`).
+pin edge free (IR drop within 2% by the sign-off, runs f4 and f4c); a designed clock tree with its
+own SRAM clock drivers, cloned clock gates and port registers balanced on both sides, and leaf nets
+split where their spread breaks the clock-slew limit (run f4c: port skew and clock slew pass);
+global routing without overflow; detailed routing to no violation, with DRC and LVS clean by the
+sign-off (runs f4 and f4c); setup at every corner by the sign-off (runs f4 and f4c); the final
+netlist's structure (run f4c); an ECO stage that runs through on the routed database and is part of
+`make`; CI at 14.8 minutes with coverage among its sign-off checks; the project's cell-list report,
+four-state check and scan shift on the final database (run f4c); the timing-model check of the
+views (`make views-check`, with its failing case) and the clock-group report (`make clock-groups`).
 
 Open:
 
-- Hold (run f4): -7.6 ps at SS, -16.7 ps at TT, -20.1 ps at FF (129 endpoints in `func`). The
-  ECO stage's one pass chose its hold buffers before its clock moves and re-route. It now runs two
-  passes with an 8 ps target; that run (f4b) was under way when this README was written.
-- Data slew (run f4): 134 pins over at SS, on clock-gate enables and long repair-buffer nets that
-  the ECO stage repaired on global-route estimates. The stage now repairs on its own extraction.
-- Clock pin slew at TT (run f4): 4 pins at 75.97 ps of one leaf net (25 sinks over 47 um); no step
-  splits a leaf net after the tree. A smaller cluster diameter at the tree is the next step.
-- Netlist structure (run f4): the written netlist's buffered input ports (18). The final stage now
-  renames the nets; the root is the port-buffer step's naming, to be fixed at the next placement.
+- Hold (run f4c): -6.3 ps at TT on one endpoint, -12.2 ps at FF on 48 (`func`) and 49 (`shift`),
+  the worst a scan hop in the device queue whose capture register moved onto a split leaf in the
+  same pass; SS passes. The ECO stage's second pass chose 161 endpoints under 8 ps for these.
+- Data slew (run f4c): 98 pins over at SS, nearly all on one net that the first pass's repair made
+  (a BUFx24 driving the test enables of 105 domain clock gates, repaired on estimates that ran
+  short of its routed wire). The second pass repairs on that net's extraction (104 slew
+  violations by its count before, 5 after).
+- The ECO stage's second pass: in f4c it stopped on RSZ-0074 (fixed by a fallback to placement
+  estimates, 0a5c847); rerun on f4c's result (f4d), its apply phase ran through and its route
+  stopped three times on DRT-1231, twice in round 0 and once in round 2. The router names a pin
+  without access only by stopping, and the same register pin
+  (`u_domain_state.domain[20].inverted[9]` D) stopped every ECO route since f4. A route that takes
+  the wires off every signal net and keeps the guides avoids the stops at the cost of a full
+  detailed route; it is written but has not run.
 - The cell count stays above the 50,000 of the requirements at the lowest accepted DOMAINS (run
   record "First synthesis and the choice of DOMAINS"): 61,833 synthesized.
 - The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the
   connections between the units were read from the top level, not checked by a tool.
-- Project scripts on f4's final database: the cell-list report finds 23 off-list cells put in by
-  the ECO stage's repair, whose sessions did not set the don't-use list (now set, 730f671, not yet
-  run); the scan shift fails at the last flop of chain 9, whose clock passes a port-balance delay
-  buffer (a race in the delay-free simulation is suspected, not checked); the views check fails on
-  `scan_in[0]` (the written netlist's input-port nets) and by 0.4 to 0.8 ps beyond its 2 ps
-  tolerance on `rx_ready`.
-- The ECO stage's route can stop on DRT-1231 late in a round (f4b: round 2, 42 minutes in), and a
-  retry starts the route again; the pins near the edits should be checked for access before the
-  route.
+- Views: the views check has not run on f4c's final database. On f4 it failed on `scan_in[0]` (the
+  written netlist's input-port nets, fixed since, as the structure check on f4c shows) and by 0.4
+  to 0.8 ps beyond its 2 ps tolerance on `rx_ready`, whose output buffer stands 47 um from its
+  pin: the model takes the top's load at the buffer, not at the end of that wire. Moving port
+  buffers to their pins at placement is the fix; it needs a run from placement.
 - Release 1.0 waits for a sign-off without misses; `make signoff` has not run from a clean checkout.
 
-Next: the ECO stage with its pins checked for access before its route, then a full sign-off and the
-project's scripts on its result; a run from placement with the port-buffer naming fixed at its root
-and a smaller clock cluster diameter.
+Next: the ECO stage's second pass to its end, or the full-reroute ECO; a run from placement with
+port buffers at their pins and each port's net keeping the port's name.
 
 RTL freeze: commit a682a08 holds the RTL that these runs used (DOMAINS = 128, 61,833 synthesized
 cells, outline 267.3 x 178.2 um with the notch from (160.38, 98.01), 53.3% starting utilization over
