@@ -270,5 +270,5 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - -12.2 at FF (sign-off)
      - 0
      - 0 (sign-off)
-     - 56,951 at the ECO's detailed route
+     - 24,587 at the final stage
      - ECO passes on run f4's routed database
