@@ -85,6 +85,32 @@ result could go on to the final stage and the sign-off; the stage's stamp was wr
 setting without running the pass again. The apply phase now falls back to placement estimates on
 RSZ-0074 and the stage runs two passes again (0a5c847).
 
+Second pass on f4c's result (f4d)
+=================================
+
+With 0a5c847 the second pass ran on f4c's result, from its choose phase, with the Makefile's own
+commands for that pass (the first pass's result and report kept as they were), and the stage's
+stamp was then set. Its report::
+
+    hold: 161 endpoints under 8.0 ps, 161 to buffer, 0 left for lack of setup slack or at a port
+    port balance: 2819 port registers from -33.0 to +49.1 ps of the mean, 0 beyond 58.8 ps;
+      3 leaf nets to get 3 delay buffers; 9 late registers on 2 leaf nets to move one level up
+    apply: repair_design on global-route estimates stopped (RSZ-0074); placement estimates instead
+    apply: slew violations on the extraction 104 before repair_design, 5 after
+    apply: slew violations in shift mode's case 5 before repair_design, 5 after
+    apply: 0 clock leaf nets over 65.0 ps at the slow corner split in two
+    apply: 181 cells new, resized or moved; 161 hold buffers, 352 nets to route again
+    route: 630 cells in the row of 181 edited cells and within 1.0 um of them along it;
+      1338 of their nets' wires taken off
+    after the ECO: setup WNS -7.8 ps, TNS -23.4 ps, hold WNS -1.4 ps
+    endpoints left with negative slack: setup 8, hold 2
+
+The route took four attempts, from 00:23 to 01:48: DRT-1231 on
+``u_domain_state.domain[20].inverted[9]`` D in round 0 (the pin that stopped every ECO route since
+f4), on ``u_devq.g_entry[9].address[19]`` D in round 0 and on ``u_tracker0.acked[188]`` SE in
+round 2; the fourth ran to no violation after round 7 (12,735, 1,256, 675, 126, 37, 7, 7, 0) in
+27.7 minutes at a peak of 38.6 GB.
+
 Sign-off of f4c
 ===============
 
@@ -135,3 +161,37 @@ shifted all 16 chains (1,509 shifts, 380,112 stage checks, 0 errors), and the se
 of chain 5 swapped in the chain file, on the placed database) still fails, with 16 mismatches. So
 the f4 failure was the zero-delay simulation's race, not the chain; the hold of each scan hop is
 the sign-off's shift mode's to judge.
+
+Sign-off of f4d
+===============
+
+``make final`` (7 minutes; setup -7.4 ps and hold -1.4 ps on its own extraction), then
+``signoff run signoff/coniston.toml -j 10 --record`` on f4d's final database (flow of 0a5c847), 26
+minutes: **SIGNOFF OPEN** (not signed off), 26 checks passed, none failed. Verdict lines::
+
+    PASS  lock, size, placement, structure, coverage, design, bench, grid, crossings, lvs, equiv,
+          parasitics, corners, power, rtl, macros, ir, gatesim, drc, routing, mutants, exceptions,
+          clocks, constrained, sdc, goals
+    OPEN  slack       setup +1.3 ps at SS, +156.3 at TT, +240.7 at FF; hold passes at SS (+6.4 ps)
+                      and TT (+2.6 ps); at FF -1.9 ps on 22 endpoints in func (rx_data[422] to
+                      u_intake.skid_data[422] D) and -2.4 ps on 22 in shift
+    OPEN  electrical  slew 153 / 149 / 151 pins over 320 ps at SS / TT / FF, worst 0.422 / 0.423 /
+                      0.438 ns at the domain clock gates' test enables (SE)
+    figures: power 81.70 mW, wire 1,136,890 um, IR drop 1.68% (11.7 mV), port skew 48.5 ps,
+             clock slew 51.4 ps, DRC 0
+
+Against f4c: hold at TT passes, and at FF the worst miss fell from -12.2 to -1.9 ps and the
+endpoints from 48 to 22. The ECO stage's own view read -1.4 ps on 2 endpoints, so its 8 ps target
+did not cover the difference from the sign-off on these. Data slew got worse (98 to 153 pins at
+SS): the second pass counted 104 violations on its extraction and left 5, while the sign-off finds
+the test enables of the domain clock gates over the limit; why the two views differ on these nets
+was not found in this run.
+
+Project scripts on f4d's final database: ``make cell-list-final`` PASS (no off-list instance,
+83,002 cells, SLVT 1.04%); ``make xcheck-final`` PASS (704 cycles); the scan shift
+(``scripts/scan_shift.py`` on ``6_final.odb``) PASS, 16 chains, 0 errors in 1,509 shifts. The views
+and their check (``make views-check``) did not run on f4d.
+
+Layout of f4d's final database:
+
+.. image:: 015-final-f4d.png

@@ -272,3 +272,14 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 0 (sign-off)
      - 24,587 at the final stage
      - ECO passes on run f4's routed database
+   * - f4d
+     - 0a5c847
+     - ECO stage's second pass on f4c's result (four route attempts), full sign-off: SIGNOFF OPEN
+       (hold at FF, data slew at clock-gate test enables)
+     - +1.3 (sign-off, SS)
+     - 0
+     - -2.4 at FF (sign-off, shift)
+     - 0
+     - 0 (sign-off)
+     - 24,604 at the final stage
+     - ECO passes on run f4's routed database
