@@ -25,9 +25,8 @@ check and the scan shift pass; the views check has not run on it. The first pass
 was signed off too; its figures are in the run record. Figures are from the commits that each row
 names.
 
-CI: `.ci/run` on a clean clone of 730f671 passed 14 of 14 steps in 889 s (14.8 minutes) with
-nothing beside it; on f13ae45 it passed in 760 s with run f4's placement and tree running beside
-it. Global placement (562 s at 8 threads on f13ae45) is most of it.
+CI: `.ci/run` on a clean clone of 106d87d passed 14 of 14 steps in 1,019 s (17.0 minutes) with
+nothing beside it (730f671: 14 of 14 in 889 s). Global placement is most of it.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
