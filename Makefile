@@ -195,7 +195,7 @@ ECO_ROUTE_ATTEMPTS ?= 6
 # phase, where repair_design could not build a net's tree from the first
 # pass's global routes (RSZ-0074, 47 of 48 pins reached); the phase now falls
 # back to placement estimates there (flow/eco.tcl).
-ECO_PASSES ?= 2
+ECO_PASSES ?= 3
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PASSES=$(ECO_PASSES))
@@ -226,7 +226,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 				done; \
 			done; \
 			tail -n 1 $(REPORTS)/eco.txt | grep -q "^ECO PASS DONE$$" || exit 1; \
-			tail -n 2 $(REPORTS)/eco.txt | grep -q "^endpoints left with negative slack: setup 0, hold 0$$" && break; \
+			tail -n 3 $(REPORTS)/eco.txt | grep -q "^pins left over the slew limit: 0$$" && \
+				tail -n 2 $(REPORTS)/eco.txt | grep -q "^endpoints left with negative slack: setup 0, hold 0$$" && break; \
 			cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_in.odb || exit 1; \
 		done; \
 		echo "ECO DONE" >> $(REPORTS)/eco.txt; \

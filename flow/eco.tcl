@@ -81,6 +81,30 @@ proc count_cells {block} {
   list $all $slvt
 }
 
+# Hold target and the most endpoints taken, for the choose and apply phases (see HOLD ENDPOINTS).
+set hold_target_ps 8.0
+set hold_max_endpoints 800
+
+# Pins over their slew limit in the current view, read from the timer's own check report (written
+# to a file of this stage, since the report has no list form). A line marked VIOLATED that names no
+# pin of the design stops the stage.
+proc slew_violators {file_name} {
+  report_check_types -max_slew -violators -max_count 10000000 -no_line_splits -digits 6 > $file_name
+  set in [open $file_name r]
+  set pins {}
+  foreach line [split [read $in] \n] {
+    if {![string match *VIOLATED* $line]} { continue }
+    set name [lindex $line 0]
+    if {[get_pins -quiet $name] eq "" && [get_ports -quiet $name] eq ""} {
+      close $in
+      error "slew report line names no pin: $line"
+    }
+    if {$name ni $pins} { lappend pins $name }
+  }
+  close $in
+  return $pins
+}
+
 if {$phase eq "choose"} {
   # The extraction is kept for the apply phase's slew repair.
   extract_both_corners eco_choose 1
@@ -202,8 +226,6 @@ if {$phase eq "choose"} {
   # The target has a margin: after run f4's first pass the sign-off's own extraction and modes read
   # up to 8 ps less hold slack at FF than this stage's view (rx_addr[2] to u_intake.skid_beat[84]:
   # -2.3 ps here, -10.6 ps there). The worst hold_max_endpoints are taken.
-  set hold_target_ps 8.0
-  set hold_max_endpoints 800
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count $hold_max_endpoints -endpoint_path_count 1 \
       -slack_max $hold_target_ps -sort_by_slack] {
@@ -294,6 +316,8 @@ if {$phase eq "apply"} {
     read_spef -corner $corner $choose_spef
   }
   set electrical_before [sta::max_slew_violation_count]
+  # The pins over the limit on the extraction, for the fan-out split below.
+  set extracted_violators [slew_violators [file join $::env(RESULTS_DIR) eco_slew_before.rpt]]
   # From a database that an earlier pass routed, the stored global routes can miss pins (run f4c's
   # second pass: EST-0026 on scan inputs, then RSZ-0074, a net's tree from its global routes
   # reaching 47 of its 48 pins, which stopped repair_design before it changed anything). The
@@ -328,6 +352,124 @@ if {$phase eq "apply"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
   puts $report "apply: slew violations in shift mode's case $shift_before before repair_design, $shift_after after"
+
+  # FAN-OUT SPLIT AND CLOCK-GATE SIZE
+  # repair_design judges the nets that it builds on estimates, and the estimates run short of the
+  # routed wires on nets of many loads. Run f4d's second pass left one BUFx24 driving 105 clock-gate
+  # test enables over 34 x 32 um, and another driving 96 over 60 x 58 um, both passed on the
+  # estimates; the sign-off read up to 0.42 ns at SS on them (limit 0.32 ns), 153 pins in all on
+  # five nets. Each pin that was over the limit on this pass's extraction is looked up again after
+  # repair: where its net now has more than fanout_split_max loads, the loads are split by halving
+  # along the longer side of their spread until each group has at most fanout_split_max, and each
+  # group gets a buffer of its own at its centre, driven from the net. The buffer adds its delay to
+  # the paths through the net, so a net whose driver has under 30 ps of setup slack stays as it is,
+  # and is written down. Where the pin sits on a clock net behind a clock gate (run f4d: an ICGx1
+  # driving a clock buffer 21 um away, 0.36 ns), the gate is taken one size up.
+  set fanout_split_max 16
+  set fanout_split_buffer BUFx4f_ASAP7_75t_R
+  set icg_next_size {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R \
+    ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+  proc split_groups {sinks limit} {
+    if {[llength $sinks] <= $limit} { return [list $sinks] }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set ordered [lsort -integer -index $index $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    concat [split_groups [lrange $ordered 0 [expr {$half - 1}]] $limit] \
+      [split_groups [lrange $ordered $half end] $limit]
+  }
+  set split_nets {}
+  set split_buffers 0
+  set resized_gates {}
+  set left_pins 0
+  set left_nets {}
+  set done_nets [dict create]
+  foreach pin_name $extracted_violators {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      # A port, or a pin that repair removed.
+      incr left_pins
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [lindex [split $pin_name /] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      incr left_pins
+      continue
+    }
+    set net [$iterm getNet]
+    # A net made by a split above is done with its parent.
+    if {[dict exists $done_nets [$net getName]]} { continue }
+    dict set done_nets [$net getName] 1
+    set driver ""
+    set sinks {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      } else {
+        lassign [$other getAvgXY] ok x y
+        lappend sinks [list $other $x $y]
+      }
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      if {$driver ne ""} {
+        set gate [$driver getInst]
+        set master_name [[$gate getMaster] getName]
+        set position [lsearch -exact $icg_next_size $master_name]
+        if {$position >= 0 && $position % 2 == 0} {
+          set bigger [lindex $icg_next_size [expr {$position + 1}]]
+          replace_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] $bigger
+          lappend resized_gates "[$gate getName] $master_name to $bigger"
+          continue
+        }
+      }
+      lappend left_nets [$net getName]
+      continue
+    }
+    if {[llength $sinks] <= $fanout_split_max || $driver eq ""} {
+      lappend left_nets [$net getName]
+      continue
+    }
+    set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set setup_slack [expr {[llength $driver_pin] != 1 ? "" : [get_property $driver_pin slack_max]}]
+    if {[string is double -strict $setup_slack] && $setup_slack < 30.0} {
+      lappend left_nets "[$net getName] (setup slack $setup_slack ps)"
+      continue
+    }
+    set groups [split_groups $sinks $fanout_split_max]
+    foreach group $groups {
+      # A later pass finds the names of an earlier one's buffers taken.
+      while {[$block findInst eco_fanout_split_$split_buffers] ne "NULL" \
+          || [$block findNet eco_fanout_split_net_$split_buffers] ne "NULL"} {
+        incr split_buffers
+      }
+      set buffer [odb::dbInst_create $block [$db findMaster $fanout_split_buffer] eco_fanout_split_$split_buffers]
+      set group_net [odb::dbNet_create $block eco_fanout_split_net_$split_buffers]
+      dict set done_nets [$group_net getName] 1
+      foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} { $buffer_iterm connect $net }
+        if {[$buffer_iterm isOutputSignal]} { $buffer_iterm connect $group_net }
+      }
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign $sink sink_iterm x y
+        incr sx $x
+        incr sy $y
+        $sink_iterm disconnect
+        $sink_iterm connect $group_net
+      }
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr split_buffers
+    }
+    lappend split_nets "[$net getName] ([llength $sinks] loads in [llength $groups] groups)"
+  }
+  puts $report "apply: [llength $extracted_violators] pins over the slew limit on the extraction; [llength $split_nets] nets split by fan-out ($split_buffers buffers): [join $split_nets {, }]"
+  puts $report "apply: [llength $resized_gates] clock gates one size up: [join $resized_gates {, }]"
+  puts $report "apply: left as repair_design left them: [llength $left_nets] nets ([join $left_nets {, }]), $left_pins pins that are ports or gone"
 
   # Only new and resized cells may move in legalization: every other cell is
   # locked around detailed_placement. Unlocked, the placer shifted cells all
@@ -444,6 +586,26 @@ if {$phase eq "apply"} {
     incr split_count
   }
   puts $report "apply: $split_count clock leaf nets over $clock_split_slew_ps ps at the slow corner split in two: [join $split_nets {, }]"
+
+  # HOLD AFTER THE CLOCK EDITS
+  # The port balance and the leaf splits move clock arrivals, which the choose phase could not see:
+  # run f4d's second pass chose 161 endpoints before them, and the sign-off then read -1.9 ps at FF
+  # on 22 others (rx_data[422] to u_intake.skid_data[422], a port register that the balance moved).
+  # The endpoints under the hold target are read again now, on the extraction with estimates for
+  # the changed nets, and those not chosen yet join the list, under the same setup-slack rule.
+  set added_after_clock 0
+  foreach path [find_timing_paths -path_delay min -group_path_count $hold_max_endpoints -endpoint_path_count 1 \
+      -slack_max $hold_target_ps -sort_by_slack] {
+    set pin_name [get_full_name [get_property $path endpoint]]
+    if {$pin_name in $chosen} { continue }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} { continue }
+    set setup_slack [get_property $pin slack_max]
+    if {![string is double -strict $setup_slack] || $setup_slack < 30.0} { continue }
+    lappend chosen $pin_name
+    incr added_after_clock
+  }
+  puts $report "apply: $added_after_clock more hold endpoints under $hold_target_ps ps after the clock edits"
 
   set hold_buffer BUFx2_ASAP7_75t_R
   set inserted 0
@@ -610,6 +772,7 @@ if {$phase eq "check"} {
     -slack_max 0]]
   set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0]]
+  puts $report "pins left over the slew limit: [llength [slew_violators [file join $::env(RESULTS_DIR) eco_slew_after.rpt]]]"
   puts $report "endpoints left with negative slack: setup $setup_left, hold $hold_left"
   puts $report "ECO PASS DONE"
 }
