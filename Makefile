@@ -184,8 +184,11 @@ ECO ?= 1
 ECO_DRT_ITERATIONS ?= 64
 # The ECO's detailed route is tried again, with more nets' wires taken off,
 # while it stops on a pin without access point (flow/eco.tcl, route phase),
-# up to this many attempts in all. The router names the pin only in its log,
-# so the pin is read from there.
+# up to this many attempts in a pass. The router names the pin only in its log,
+# so the pin is read from there. The list of such pins is kept from pass to
+# pass: the same pins stopped the route in later passes again
+# (u_domain_state.domain[20].inverted[9] D in runs f4c and f4d,
+# u_devq.g_entry[9].address[19] D in f4d and f4e).
 ECO_ROUTE_ATTEMPTS ?= 6
 # A pass chooses its hold buffers and swaps before its clock moves and
 # re-route, which can leave new misses (run f4's first pass: hold -12.1 ps
@@ -195,7 +198,7 @@ ECO_ROUTE_ATTEMPTS ?= 6
 # phase, where repair_design could not build a net's tree from the first
 # pass's global routes (RSZ-0074, 47 of 48 pins reached); the phase now falls
 # back to placement estimates there (flow/eco.tcl).
-ECO_PASSES ?= 3
+ECO_PASSES ?= 4
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PASSES=$(ECO_PASSES))
@@ -207,10 +210,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 		printf 'ECO skipped (ECO=0): the routed database passes unchanged\nECO DONE\n' > $(REPORTS)/eco.txt; \
 	else \
 		cp $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco_in.odb || exit 1; \
+		rm -f $(RESULTS)/eco_route_retry.txt; \
 		for pass in $$(seq 1 $(ECO_PASSES)); do \
 			echo "pass $$pass" >> $(REPORTS)/eco.txt; \
 			for phase in choose apply route check; do \
-				if [ $$phase = route ]; then rm -f $(RESULTS)/eco_route_retry.txt; fi; \
 				attempt=1; \
 				until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt \

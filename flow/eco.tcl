@@ -105,6 +105,78 @@ proc slew_violators {file_name} {
   return $pins
 }
 
+# PORT REFERENCES AT THE FAST CORNER
+# The SDC gives the ports' budgets from the register nearest the mean clock arrival
+# (at_mean_arrival of the sign-off's arrival measure). The flow's stages load the slow and the fast
+# corner in one session, where that register is the one nearest the mean at both, and the SDC that
+# they write names it; the sign-off loads one corner a session and takes the one nearest the mean
+# at FF alone. On run f4e's final database the
+# two differ: u_gate.g_entry[16].address[32] here, u_gate.g_entry[11].domain[2] in the sign-off,
+# whose early clock arrivals at FF stand 8.3 ps apart, so every hold path from an input port read
+# 8.3 ps more slack here than in the sign-off (rx_data[426] to u_intake.skid_data[426]: +6.9 ps
+# here, -1.5 ps there). The offset is measured in each session, for each clock, as the early
+# arrival at the fast corner of this session's reference less that of the register that a
+# fast-only session would take, and a hold path from an input port counts with that much less
+# slack. Only the hold view is corrected: no constraint changes.
+proc fast_reference_offset_ps {} {
+  # The session reads the SDC that the flow wrote after the tree, where each reference stands as a
+  # pin name; the pairs of clock and reference are read from it.
+  set sdc_file [file join $::env(RESULTS_DIR) 5_route.sdc]
+  set in [open $sdc_file r]
+  set text [read $in]
+  close $in
+  set references [dict create]
+  foreach {line clock_name pin_name} [regexp -all -inline -line \
+      {set_input_delay .*-clock \[get_clocks \{([^\}]*)\}\].*-reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+    dict set references $clock_name $pin_name
+  }
+  if {![dict size $references]} { error "port references: no input delay with a reference pin in $sdc_file" }
+  set worst 0.0
+  dict for {clock_name pin_name} $references {
+    set used [get_pins $pin_name]
+    lassign [::clock_arrival::measure $clock_name] name pins means
+    if {![dict exists $means fast]} { error "port references: no fast-corner mean for $clock_name" }
+    set mean [dict get $means fast]
+    set ranked {}
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name fast]} { continue }
+      lappend ranked [list [expr {abs([dict get $rising $name fast] - $mean)}] [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} { error "port references: no register of $clock_name at the fast corner" }
+    set alone [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    set early {}
+    foreach pin [list $used $alone] {
+      set found ""
+      dict for {edge_key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise min] {
+        lassign $edge_key clock corner mark
+        if {$clock eq $name && $corner eq "fast" && $mark eq "rise"} { set found $time }
+      }
+      if {$found eq ""} { error "port references: no early fast arrival at [sta::get_full_name $pin]" }
+      lappend early $found
+    }
+    set offset [expr {([lindex $early 0] - [lindex $early 1]) * 1e12}]
+    puts "port reference of $name: [sta::get_full_name $used] here, [sta::get_full_name $alone] at the fast corner alone, [format %.2f $offset] ps apart"
+    if {$offset > $worst} { set worst $offset }
+  }
+  return $worst
+}
+
+# Hold endpoints under target_ps, the worst first, up to count, with the paths from input ports
+# counted at offset_ps less slack (above). Each item is {endpoint slack}.
+proc hold_endpoints {target_ps count offset_ps} {
+  set found {}
+  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 \
+      -slack_max [expr {$target_ps + $offset_ps}] -sort_by_slack] {
+    set slack [get_property $path slack]
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} { set slack [expr {$slack - $offset_ps}] }
+    if {$slack >= $target_ps} { continue }
+    lappend found [list [get_full_name [get_property $path endpoint]] $slack]
+  }
+  lsort -real -index 1 $found
+}
+
 if {$phase eq "choose"} {
   # The extraction is kept for the apply phase's slew repair.
   extract_both_corners eco_choose 1
@@ -226,10 +298,11 @@ if {$phase eq "choose"} {
   # The target has a margin: after run f4's first pass the sign-off's own extraction and modes read
   # up to 8 ps less hold slack at FF than this stage's view (rx_addr[2] to u_intake.skid_beat[84]:
   # -2.3 ps here, -10.6 ps there). The worst hold_max_endpoints are taken.
+  set port_offset_ps [fast_reference_offset_ps]
+  puts $report "hold: paths from input ports count $port_offset_ps ps less slack (port reference at the fast corner)"
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count $hold_max_endpoints -endpoint_path_count 1 \
-      -slack_max $hold_target_ps -sort_by_slack] {
-    lappend endpoints [get_full_name [get_property $path endpoint]]
+  foreach item [hold_endpoints $hold_target_ps $hold_max_endpoints $port_offset_ps] {
+    lappend endpoints [lindex $item 0]
   }
   set chosen {}
   set skipped 0
@@ -594,9 +667,8 @@ if {$phase eq "apply"} {
   # The endpoints under the hold target are read again now, on the extraction with estimates for
   # the changed nets, and those not chosen yet join the list, under the same setup-slack rule.
   set added_after_clock 0
-  foreach path [find_timing_paths -path_delay min -group_path_count $hold_max_endpoints -endpoint_path_count 1 \
-      -slack_max $hold_target_ps -sort_by_slack] {
-    set pin_name [get_full_name [get_property $path endpoint]]
+  foreach item [hold_endpoints $hold_target_ps $hold_max_endpoints [fast_reference_offset_ps]] {
+    set pin_name [lindex $item 0]
     if {$pin_name in $chosen} { continue }
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} { continue }
@@ -770,8 +842,15 @@ if {$phase eq "check"} {
   # stage writes them down and passes the database on.
   set setup_left [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0]]
-  set hold_left [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]]
+  set port_offset_ps [fast_reference_offset_ps]
+  set hold_left [llength [hold_endpoints 0.0 100000 $port_offset_ps]]
+  # The worst of the other paths is the session's own figure, and the worst from an input port less
+  # the offset.
+  set worst_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 1] {
+    set worst_hold [expr {min($worst_hold, [get_property $path slack] - $port_offset_ps)}]
+  }
+  puts $report "hold with the paths from input ports at $port_offset_ps ps less slack: WNS [format %.1f $worst_hold] ps"
   puts $report "pins left over the slew limit: [llength [slew_violators [file join $::env(RESULTS_DIR) eco_slew_after.rpt]]]"
   puts $report "endpoints left with negative slack: setup $setup_left, hold $hold_left"
   puts $report "ECO PASS DONE"
