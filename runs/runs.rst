@@ -283,3 +283,15 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 0 (sign-off)
      - 24,604 at the final stage
      - ECO passes on run f4's routed database
+   * - f4e
+     - 60449fb
+     - ECO stage's third pass on f4d's result (fan-out split of the slew nets; two route attempts),
+       full sign-off: SIGNOFF FAIL (only the slew row, under which nothing fails now; hold at FF
+       open)
+     - +0.6 (sign-off, SS)
+     - 0
+     - -1.5 at FF (sign-off, func and shift)
+     - 0
+     - 0 (sign-off)
+     - 24,612 at the final stage
+     - ECO fan-out split and the port reference at FF

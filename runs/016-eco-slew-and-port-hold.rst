@@ -1,0 +1,130 @@
+=====================================================================
+ECO fan-out split and the port reference at FF (f4e)
+=====================================================================
+
+Runs f4e and later keep run f4's routed database and continue the ECO stage's passes from run
+f4d's result (run record *ECO passes on run f4's routed database*). Each pass ran by hand with the
+Makefile's commands for one pass (the four phases, the route phase again on each stop at a pin
+without access point), appending to the stage's report; the stage's stamp was then written for
+the committed settings without running the earlier passes again. Nothing before the ECO stage ran
+again. Then ``make final NUM_CORES=12 SYNTH_CORES=12`` and ``signoff run signoff/coniston.toml -j
+10 --record``; the project's scripts ran beside the sign-off at four threads.
+
+Cause of f4d's data slew
+========================
+
+The 153 pins over the slew limit in f4d's sign-off lie on five nets, read from f4d's final
+database:
+
+============== ======= ========================== =========================================
+ net            loads   driver                     spread of the loads
+============== ======= ========================== =========================================
+ net22026       105     BUFx24 ``wire22027``       34.3 x 31.9 um, clock-gate test enables
+ net22874       96      BUFx24 ``wire22875``       60.0 x 57.8 um, clock-gate test enables
+ net21955       37      BUFx16f ``wire21956``      55.5 x 17.0 um, test enables
+ net22877       19      BUFx16f ``wire22878``      39.0 x 27.8 um, data (``u_intake`` one-hot)
+ clock leaf     1       ICGx1 of ``u_devq``        21.6 x 21.1 um to one clock buffer
+============== ======= ========================== =========================================
+
+The first four are ``scan_en``'s distribution: a chain of repair buffers from the port, each
+driving 30 to 50 loads and the next buffer, down to the two BUFx24 at its ends. The ECO stage's
+``repair_design`` put them in on the previous pass and judged them on placement estimates, on
+which they passed; routed, their far pins read up to 0.42 ns at SS. The stage's "5 left" in f4d
+was that estimate, not an extraction: its check phase did not count slew.
+
+Changes (60449fb)
+=================
+
+- Fan-out split in the apply phase: each pin that the pass's extraction reads over the slew limit
+  is looked up again after ``repair_design``. Where its net has more than 16 loads, the loads are
+  halved along the longer side of their spread until each group has at most 16, and each group
+  gets a BUFx4f at its centre, driven from the net. A net whose driver has under 30 ps of setup
+  slack stays as it is. Where the pin is on a clock net behind a clock gate, the gate goes one size
+  up (ICGx1 to ICGx2).
+- Hold endpoints are read again after the clock edits (port balance, leaf split) and join the
+  list under the same setup-slack rule.
+- The check phase extracts and counts the pins over the slew limit; a pass ends the loop only with
+  none left and no negative slack.
+
+The pass's apply phase ran with a version that differed from 60449fb only in its report: the
+split loop also listed the new group nets as "left as repair_design left them" (the 17 nets in the
+report below). 60449fb skips nets made by the split.
+
+ECO stage, third pass (f4e)
+===========================
+
+The report (``eco.txt``), with the list of group nets shortened::
+
+    routed: setup WNS -7.8 ps, TNS -23.4 ps, hold WNS -1.4 ps
+    hold: 54 endpoints under 8.0 ps, 54 to buffer, 0 left for lack of setup slack or at a port
+    port balance: 2819 port registers from -29.8 to +48.5 ps of the mean, 0 beyond 58.8 ps;
+      4 leaf nets to get 4 delay buffers; 11 late registers on 2 leaf nets to move one level up
+    apply: repair_design on global-route estimates stopped (RSZ-0074); placement estimates instead
+    apply: slew violations on the extraction 154 before repair_design, 2 after
+    apply: 154 pins over the slew limit on the extraction; 4 nets split by fan-out (22 buffers):
+      net22026 (105 loads in 8 groups), net22877 (19 loads in 2 groups), net22874 (96 loads in
+      8 groups), net21955 (37 loads in 4 groups)
+    apply: 1 clock gates one size up: u_devq.g_entry[12].u_clock_gate.u_icg_leaf4 ICGx1 to ICGx2
+    apply: left as repair_design left them: 17 nets (the new group nets), 0 pins
+    apply: 2 more hold endpoints under 8.0 ps after the clock edits
+    apply: 88 cells new, resized or moved; 56 hold buffers, 157 nets to route again
+    route: 326 cells in the row of 88 edited cells ...; 763 of their nets' wires taken off
+    after the ECO: setup WNS -7.8 ps, TNS -21.6 ps, hold WNS 5.2 ps
+    pins left over the slew limit: 0
+    endpoints left with negative slack: setup 8, hold 0
+
+The route stopped once on DRT-1231 (``u_devq.g_entry[9].address[19]`` D, 11.6 minutes in, the pin
+that had stopped f4d's second attempt) and routed clean on the second attempt: 9,080 violations
+after round 0, then 1,289, 858, 181, 106, 18, 5, 5, 7, 0, in 30.8 minutes at a peak of 38.9 GB.
+The stage's own setup figure (-7.8 ps) is its two-corner view; the sign-off read +0.6 ps at SS.
+
+Sign-off of f4e
+===============
+
+``make final`` (9 minutes, design area 24,612 um2), then the sign-off on f4e's final database
+(flow of 60449fb), 28 minutes: **SIGNOFF FAIL**, 26 checks passed. Verdict lines::
+
+    PASS  lock, size, placement, structure, design, coverage, bench, grid, crossings, equiv, lvs,
+          parasitics, corners, power, ir, gatesim, macros, rtl, routing, drc, mutants,
+          exceptions, clocks, constrained, sdc, goals
+    FAIL  electrical  13 of 14: only the pending row for slew, under which nothing fails now
+                      (0 pins over at every corner and mode; worst 0.307 / 0.305 / 0.311 ns at
+                      SS / TT / FF, u_issue.u_s3_gate.u_icg_leaf37/SE); the row was removed
+    OPEN  slack       setup +0.6 ps at SS (dev_ready to a device-queue clock-gate enable),
+                      +157.0 at TT, +241.4 at FF; hold +8.2 ps at SS, +3.0 ps at TT; at FF
+                      -1.5 ps on 20 endpoints in func and in shift (11.4 ps in all), the worst
+                      rx_data[426] to u_intake.skid_data[426] D
+    figures: power 81.71 mW, wire 1,137,830 um, IR drop 1.68% (11.7 mV), port skew 48.4 ps,
+             clock slew 51.4 ps, cell area 16,004 um2
+
+Against f4d: data slew closes (153 pins to none); hold at FF goes from -1.9 ps on 22 endpoints to
+-1.5 ps on 20; setup at SS from +1.3 to +0.6 ps.
+
+Project scripts on f4e's final database: ``make cell-list-final`` PASS (no off-list instance,
+83,089 cells, SLVT 1.04%); ``make xcheck-final`` PASS (704 cycles); ``make scan-shift`` PASS
+(16 chains, 1,509 shifts, 0 errors); ``make views-check`` FAIL: 20 of 22 ports within 2 ps at each
+corner (``scan_in[0]``, off by up to 61 ps on f4, now within 0.01 ps), ``rx_ready``'s clock-to-out
+off by 2.0 to 2.8 ps (slow 2.40, typical 2.44, fast 2.79); ``make views-check-test`` PASS (the
+model from the scaled SPEF fails); ``make clock-groups`` ran.
+
+Layout of f4e's final database (``make picture``):
+
+.. image:: 016-final-f4e.png
+
+Cause of the remaining hold misses
+==================================
+
+All 20 misses start at input ports. The SDC sets the ports' budgets from the register nearest
+the mean clock arrival (``at_mean_arrival``). The flow's stages load the slow and the fast corner
+in one session and write the SDC with the register that is nearest the mean at both:
+``u_gate.g_entry[16].address[32]``. The sign-off loads one corner a session and takes at FF the
+one nearest the FF mean alone: ``u_gate.g_entry[11].domain[2]``. A session like the ECO stage's,
+on f4e's final database with the sign-off's SPEF, read::
+
+    port reference of clk: u_gate.g_entry[16].address[32]$_DFF_P_/CLK here,
+      u_gate.g_entry[11].domain[2]$_DFF_P_/CLK at the fast corner alone, 8.34 ps apart
+    rx_data[426] to u_intake.skid_data[426]: +6.88 ps here (input external delay 250.9 ps),
+      -1.46 ps in the sign-off (242.6 ps)
+
+With the 8.34 ps taken off each input-port path, the same session counted 20 endpoints under 0
+with the worst at -1.46 ps, the sign-off's figures.
