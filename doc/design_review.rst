@@ -310,3 +310,30 @@ Makefile target.
        timing of each scan hop is the shift mode's hold check.
      - ``make scan-shift`` on run f4's final netlist (16 chains, 0 errors) and ``make
        scan-shift-test`` (the swapped chain file fails).
+   * - D14
+     - ``scan_en`` reaches every scan flop's select and every clock gate's test enable through
+       repair buffers, and the ECO stage's ``repair_design`` judged the nets that it built on
+       placement estimates. Run f4d's second pass left two BUFx24 driving 105 and 96 test enables
+       over up to 60 x 58 µm; routed, their far pins read up to 0.42 ns at SS against 0.32 ns (153
+       pins on five nets by the sign-off), while the stage had counted 5 on its estimates.
+     - Blocks the electrical sign-off (slew)
+     - The ECO stage splits each net that its extraction reads over the limit into groups of at
+       most 16 loads, a BUFx4f each at the group's centre, takes a clock gate one size up where its
+       clock net is over, and counts the pins over the limit on the routed result's extraction
+       (60449fb).
+     - Sign-off ``electrical`` on the final database of run f4e (0 pins over, worst 0.311 ns at FF).
+   * - D15
+     - The SDC sets the port budgets from the register nearest the mean clock arrival. The flow's
+       stages, with the slow and the fast corner in one session, wrote the SDC with
+       ``u_gate.g_entry[16].address[32]``; the sign-off, one corner a session, takes
+       ``u_gate.g_entry[11].domain[2]`` at FF, whose early arrival is 8.3 ps earlier. The ECO stage
+       read every input port's hold path 8.3 ps better than the sign-off: run f4e ended at +5.2 ps
+       in the stage and -1.5 ps on 20 input-port endpoints at FF in the sign-off.
+     - Blocks the timing sign-off (hold at FF)
+     - The ECO stage measures the offset in each session (the early FF arrival of the SDC's
+       reference less that of the register a fast-only session takes) and counts each hold path
+       from an input port with that much less slack, in choosing endpoints and in its check
+       (17dfb5d). No constraint changes.
+     - A session on f4e's final database with the sign-off's SPEF: 20 endpoints under 0, worst
+       -1.46 ps, as the sign-off; the sign-off of the next pass's result (run record *ECO fan-out
+       split and the port reference at FF*).
