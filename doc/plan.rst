@@ -464,6 +464,15 @@ in the north-west, and hand over to the ``clk`` flops through a DLLx1 lockup lat
 ``reg_clk`` is low. No chain ends on a synchronizer's first stage. ``scan_out`` is defined only in shift
 mode, because in functional mode it shows whatever its chain's last flop holds.
 
+``scan_en`` drives the select of every scan flop and the test enable of every clock gate, about 24,000
+loads. It is static in both sign-off modes, so its delay is no budget, but its slew is judged at every
+load. The flow buffers it by repair on estimates, which run short of the routed wires on nets of many
+loads: run f4d's ECO pass left two buffers driving 105 and 96 clock-gate test enables, read at up to
+0.42 ns at SS against 0.32 ns. The ECO stage therefore splits each net that its extraction of the
+routed database reads over the limit into groups of at most 16 loads, each behind its own buffer at the
+group's centre, and counts the pins over the limit again on the extraction of its routed result (run
+f4e: none left, worst 0.311 ns at FF by the sign-off).
+
 Power grid
 ==========
 
