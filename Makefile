@@ -198,7 +198,7 @@ ECO_ROUTE_ATTEMPTS ?= 6
 # phase, where repair_design could not build a net's tree from the first
 # pass's global routes (RSZ-0074, 47 of 48 pins reached); the phase now falls
 # back to placement estimates there (flow/eco.tcl).
-ECO_PASSES ?= 4
+ECO_PASSES ?= 5
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PASSES=$(ECO_PASSES))

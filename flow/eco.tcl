@@ -163,16 +163,31 @@ proc fast_reference_offset_ps {} {
 }
 
 # Hold endpoints under target_ps, the worst first, up to count, with the paths from input ports
-# counted at offset_ps less slack (above). Each item is {endpoint slack}.
+# counted at offset_ps less slack (above). Each item is {endpoint slack}. An endpoint's worst path
+# need not be its worst once the offset counts, so the paths from input ports are looked up on
+# their own as well: run f4f's pass counted its endpoints by their worst path alone and found
+# none under 0, where the worst path from an input port, less the offset, read -0.5 ps.
 proc hold_endpoints {target_ps count offset_ps} {
+  set worst [dict create]
+  foreach from {all inputs} {
+    set args [list -path_delay min -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    if {$from eq "inputs"} {
+      lappend args -from [all_inputs] -slack_max [expr {$target_ps + $offset_ps}]
+    } else {
+      lappend args -slack_max [expr {$target_ps + $offset_ps}]
+    }
+    foreach path [find_timing_paths {*}$args] {
+      set slack [get_property $path slack]
+      if {[[get_property $path startpoint] is_top_level_port]} { set slack [expr {$slack - $offset_ps}] }
+      set endpoint [get_full_name [get_property $path endpoint]]
+      if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+        dict set worst $endpoint $slack
+      }
+    }
+  }
   set found {}
-  foreach path [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 \
-      -slack_max [expr {$target_ps + $offset_ps}] -sort_by_slack] {
-    set slack [get_property $path slack]
-    set start [get_property $path startpoint]
-    if {[$start is_top_level_port]} { set slack [expr {$slack - $offset_ps}] }
-    if {$slack >= $target_ps} { continue }
-    lappend found [list [get_full_name [get_property $path endpoint]] $slack]
+  dict for {endpoint slack} $worst {
+    if {$slack < $target_ps} { lappend found [list $endpoint $slack] }
   }
   lsort -real -index 1 $found
 }
