@@ -128,3 +128,39 @@ on f4e's final database with the sign-off's SPEF, read::
 
 With the 8.34 ps taken off each input-port path, the same session counted 20 endpoints under 0
 with the worst at -1.46 ps, the sign-off's figures.
+
+ECO stage, fourth pass (f4f)
+============================
+
+With 17dfb5d the stage measures the offset between the SDC's port reference and the register that
+a fast-only session would take, and counts each hold path from an input port with that much less
+slack, in choosing its endpoints and in its check. The fourth pass ran on f4e's routed result::
+
+    hold: paths from input ports count 7.94 ps less slack (port reference at the fast corner)
+    port reference of clk: u_gate.g_entry[16].address[32] here, u_gate.g_entry[18].address[9]
+      at the fast corner alone, 7.94 ps apart
+    hold: 139 endpoints under 8.0 ps, 139 to buffer, 0 left for lack of setup slack or at a port
+    port balance: 2819 port registers from -29.1 to +48.4 ps of the mean; no edit
+    apply: slew violations on the extraction 0 before repair_design, 0 after
+    apply: 139 cells new, resized or moved; 139 hold buffers, 277 nets to route again
+    route: 510 cells in the row of 139 edited cells ...; 913 of their nets' wires taken off
+    after the ECO: setup WNS -7.8 ps, TNS -21.5 ps, hold WNS 6.0 ps
+    hold with the paths from input ports at 8.47 ps less slack: WNS -0.5 ps
+    pins left over the slew limit: 0
+    endpoints left with negative slack: setup 8, hold 0
+
+The route ran clean on its first attempt, with the retry list kept from the third pass (the
+register of ``u_devq.g_entry[9].address[19]`` cleared from the start): 2,809 violations after
+round 0, then 173, 75, 24, 18, 18, 0, in 38.1 minutes at a peak of 39.1 GB. On the stage's own
+extraction the register that a fast-only session takes is not the sign-off's
+(``u_gate.g_entry[18].address[9]`` against ``u_gate.g_entry[11].domain[2]``), and the offset moved
+from 7.94 ps before the pass to 8.47 ps after it: the choice among registers within a fraction of
+a picosecond of the mean follows small changes of the extraction, and the 8 ps target covers it.
+
+The check's two hold lines disagree: no endpoint under 0 by count, -0.5 ps by the worst path from
+an input port. The count took each endpoint's worst path only, which need not be its worst once
+the offset counts (a path from a register can be the worst by a little and a path from a port
+the worst after the offset). So the pass chose its endpoints the same way, and some input-port
+paths under the target were not taken. f0df38d looks the paths from input ports up on their own
+as well. The fourth pass's result went on to a fifth pass without a final stage or sign-off of
+its own.
