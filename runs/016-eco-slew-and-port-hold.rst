@@ -164,3 +164,21 @@ the worst after the offset). So the pass chose its endpoints the same way, and s
 paths under the target were not taken. f0df38d looks the paths from input ports up on their own
 as well. The fourth pass's result went on to a fifth pass without a final stage or sign-off of
 its own.
+
+ECO stage, fifth pass (f4g)
+===========================
+
+The fifth pass (flow of f0df38d) ran on the fourth pass's routed result::
+
+    hold: paths from input ports count 8.47 ps less slack (port reference at the fast corner)
+    hold: 355 endpoints under 8.0 ps, 355 to buffer, 0 left for lack of setup slack or at a port
+    port balance: no edit; slew: 0 pins over on the extraction
+    apply: 355 cells new, resized or moved; 355 hold buffers, 706 nets to route again
+    route: 1186 cells in the row of 355 edited cells ...; 1753 of their nets' wires taken off
+    after the ECO: setup WNS -7.8 ps, TNS -21.9 ps, hold WNS 7.2 ps
+    hold with the paths from input ports at 7.94 ps less slack: WNS 7.2 ps
+    pins left over the slew limit: 0
+    endpoints left with negative slack: setup 8, hold 0
+
+The route ran clean on its first attempt: 4,042 violations after round 0, then 247, 103, 14, 8, 8,
+0, about 35 minutes. The stage's stamp was then written for the committed settings (ECO_PASSES 5).
