@@ -182,3 +182,39 @@ The fifth pass (flow of f0df38d) ran on the fourth pass's routed result::
 
 The route ran clean on its first attempt: 4,042 violations after round 0, then 247, 103, 14, 8, 8,
 0, about 35 minutes. The stage's stamp was then written for the committed settings (ECO_PASSES 5).
+
+Sign-off of f4g
+===============
+
+``make final`` (10 minutes, design area 24,648 um2), then the sign-off on f4g's final database.
+The first sign-off (flow of f0df38d) found every timing item passing and failed only on the two
+pending hold rows, under which nothing failed any more; it was stopped after its slack check, the
+rows were removed (88a2311), and the sign-off ran again in full, 25 minutes: **SIGNOFF PASS**,
+28 checks passed. Verdict lines::
+
+    PASS  lock, size, placement, structure, design, coverage, bench, grid, crossings, equiv, lvs,
+          parasitics, electrical, slack, corners, power, rtl, gatesim, macros, ir, drc, mutants,
+          routing, exceptions, clocks, constrained, sdc, goals
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS coniston: 28 passed
+    figures: setup slack +1.3 ps at SS (dev_ready to a device-queue clock-gate enable), +157.7 at
+             TT, +241.3 at FF; hold +12.7 ps at SS, +9.4 at TT, +6.2 ps at FF in func and +5.9 ps
+             at FF in shift; data slew 0 pins over, worst 0.311 ns at FF; power 81.79 mW, wire
+             1,138,183 um, IR drop 1.68% (11.7 mV), port skew 48.4 ps, clock slew 51.3 ps,
+             cell area 16,040 um2
+
+Project scripts on f4g's final database: ``make cell-list-final`` PASS (no off-list instance,
+83,583 cells, SLVT 1.03%); ``make xcheck-final`` PASS (704 cycles); ``make scan-shift`` PASS
+(16 chains, 1,509 shifts, 0 errors); ``make views-check`` FAIL on ``rx_ready``'s clock-to-out
+only (slow -2.41, typical -2.44, fast -2.79 ps against 2 ps; the other 21 sample ports within it);
+``make views-check-test`` PASS (the model from the scaled SPEF fails); ``make clock-groups`` ran.
+
+Layout of f4g's final database (``make picture``):
+
+.. image:: 016-final-f4g.png
+
+What this run is and is not: the ECO passes 3 to 5 ran by hand, one at a time, each on the
+previous pass's result, with the Makefile's commands for a pass, and the flow changed between
+them (60449fb, 17dfb5d, f0df38d). ``make`` from a clean checkout runs all five passes from the
+routed database with the last flow, which would not give this database; that run has not been
+made.

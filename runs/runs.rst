@@ -295,3 +295,14 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 0 (sign-off)
      - 24,612 at the final stage
      - ECO fan-out split and the port reference at FF
+   * - f4g
+     - f0df38d, 88a2311
+     - ECO stage's fourth (f4f) and fifth passes on f4e's result (port-reference offset in the hold
+       view; input-port paths looked up on their own), full sign-off: SIGNOFF PASS
+     - +1.3 (sign-off, SS)
+     - 0
+     - +5.9 at FF (sign-off, shift)
+     - 0
+     - 0 (sign-off)
+     - 24,648 at the final stage
+     - ECO fan-out split and the port reference at FF
