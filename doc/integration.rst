@@ -247,8 +247,8 @@ stitching, and the flow stops if a data port meets logic without one. The clock 
 directly. Run f1 predates this step, and 13 of its ports met logic with no buffer between. In run
 f4's final netlist the 18 buffered input ports kept their pin on a net of another name, and the
 written netlist lost the connection from each such port to its buffer (the database, the GDS and
-its LVS were correct). The final stage now gives those nets the port's name; on run f4c's final
-netlist the sign-off's structure check passes. Some port buffers stand well inside the block (run
+its LVS were correct). The final stage now gives those nets the port's name; on the final netlists
+of runs f4c to f4g the sign-off's structure check passes. Some port buffers stand well inside the block (run
 f4: ``rx_ready``'s 47 µm from its pin), so the port's wire lies behind the buffer.
 
 Power
@@ -326,9 +326,10 @@ Drop
 
 Static drop within the block, from the bump to the cells, is held to 2% per rail at the typical
 corner, with every SRAM taken at 3 mW. Drops above the bumps (package and bump) add to it and belong
-to the NIC's own budget. Run f4c's sign-off measured 11.7 mV (1.68%) on VDD and 9.97 mV (1.42%) on
+to the NIC's own budget. Run f4g's sign-off measured 11.7 mV (1.68%) on VDD and 9.97 mV (1.42%) on
 VSS at these bump sites, both worst at the 64x28 SRAM ``u_gate.u_required`` by the east edge (258.9,
-27.1 µm), with a block power of 81.68 mW at the typical corner (run f4: the same drop, 81.54 mW). The SRAM currents are the
+27.1 µm), with a block power of 81.79 mW at the typical corner (runs f4 and f4c: the same drop,
+81.54 and 81.68 mW). The SRAM currents are the
 specification's 3 mW each, not figures from their views, so the drop is an estimate.
 
 Scan
@@ -340,9 +341,9 @@ Scan
   directly, bypassing the synchronizers. Both are held at 0 in functional mode, with ``scan_in`` at 0.
 - The chains are built of SDFH flops, which have QN only, so each chain inverts. They are stitched by
   location after placement and ordered by clock branch after the tree, and they appear in the final
-  netlist. Runs f1 and f4c have chains of 1,484 to 1,485 flops, and the scan shift simulation shifted
-  all 16 on their final databases without error (run records *First full pass to GDS* and *ECO
-  passes on run f4's routed database*; since f4 the simulation delays register outputs by 10 ps,
+  netlist. Runs f1, f4c and f4g have chains of 1,484 to 1,485 flops, and the scan shift simulation
+  shifted all 16 on their final databases without error (run records *First full pass to GDS*, *ECO
+  passes on run f4's routed database* and *ECO fan-out split and the port reference at FF*; since f4 the simulation delays register outputs by 10 ps,
   as a delay-free netlist let one register take its neighbour's new value in the same edge).
 - The ``reg_clk`` flops sit at the head of chain 0 and hand over to the ``clk`` flops through a DLLx1
   lockup latch, which is open while ``reg_clk`` is low.
@@ -405,7 +406,10 @@ clock-to-output must agree with the block's within 2 ps. On run f4's final datab
 *Pin-edge clearance and late port registers*) it failed at every corner: on ``scan_in[0]``, through
 the written netlist's input-port nets (fixed since), and on ``rx_ready``'s clock-to-output, 2.4 to
 2.8 ps off, whose buffer stands 47 µm from its pin, so that the model adds the NIC's load at the
-buffer rather than at the end of that wire.
+buffer rather than at the end of that wire. On the final databases of runs f4e and f4g (run record
+*ECO fan-out split and the port reference at FF*) 21 of the 22 sample ports agree within 2 ps at
+every corner, ``scan_in[0]`` within 0.01 ps, and ``rx_ready`` is 2.0 to 2.8 ps off, for the same
+reason: the check fails.
 
 ``write_timing_model`` gives each output one clock-to-output arc, the late one, and the NIC's STA uses
 it for early analysis too. The model is therefore optimistic for hold at the NIC's inputs. On run f1's
@@ -413,5 +417,6 @@ final database at SS the block's earliest clock-to-output was up to about 300 ps
 model's arc (``hst_valid``). The NIC must take our early clock-to-output from the block's own timing
 (the netlist, SPEF and SDC above) or add that margin to its hold checks.
 
-Views have so far been written from the final databases of runs f1 and f4 (run records *First full
-pass to GDS* and *Pin-edge clearance and late port registers*), neither of which passed sign-off.
+Views have so far been written from the final databases of runs f1, f4, f4e and f4g. Run f4g's
+final database passed the sign-off (SIGNOFF PASS); its views fail the model check on ``rx_ready``
+as above, and it was not built by one ``make`` from a clean checkout, so it is not a release.
