@@ -335,5 +335,6 @@ Makefile target.
        from an input port with that much less slack, in choosing endpoints and in its check
        (17dfb5d). No constraint changes.
      - A session on f4e's final database with the sign-off's SPEF: 20 endpoints under 0, worst
-       -1.46 ps, as the sign-off; the sign-off of the next pass's result (run record *ECO fan-out
-       split and the port reference at FF*).
+       -1.46 ps, as the sign-off. Sign-off ``slack`` on run f4g's final database, after two more
+       passes (f0df38d also looks up the paths from input ports on their own): hold +6.2 ps at FF
+       in ``func`` and +5.9 ps in ``shift``.
