@@ -189,7 +189,9 @@ Sign-off of f4g
 ``make final`` (10 minutes, design area 24,648 um2), then the sign-off on f4g's final database.
 The first sign-off (flow of f0df38d) found every timing item passing and failed only on the two
 pending hold rows, under which nothing failed any more; it was stopped after its slack check, the
-rows were removed (88a2311), and the sign-off ran again in full, 25 minutes: **SIGNOFF PASS**,
+rows were removed (88a2311), and the sign-off ran again in full, 25 minutes (stopping the first
+run by its command line also stopped the sign-off step of a CI run on a clean clone of ab4c390,
+which then failed; CI ran again on a clean clone of 88a2311 and passed 14 of 14 steps in 923 s): **SIGNOFF PASS**,
 28 checks passed. Verdict lines::
 
     PASS  lock, size, placement, structure, design, coverage, bench, grid, crossings, equiv, lvs,
