@@ -21,6 +21,7 @@ set moved_file [file join $::env(RESULTS_DIR) eco_moved.txt]
 # The sign-off's arrival measure (also read by the SDC), and the port-register balance.
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_DIR)/flow/eco_port_balance.tcl
+source $::env(PROJECT_DIR)/flow/eco_port_buffers.tcl
 if {$phase eq "check"} {
   load_design 5_route.odb 5_route.sdc
 } elseif {$phase eq "route"} {
@@ -559,6 +560,10 @@ if {$phase eq "apply"} {
   puts $report "apply: [llength $resized_gates] clock gates one size up: [join $resized_gates {, }]"
   puts $report "apply: left as repair_design left them: [llength $left_nets] nets ([join $left_nets {, }]), $left_pins pins that are ports or gone"
 
+  # Output port buffers far from their pins go to them (flow/eco_port_buffers.tcl), and stay
+  # unlocked for legalization.
+  set port_buffers_moved [eco_port_buffers_move $block $report]
+
   # Only new and resized cells may move in legalization: every other cell is
   # locked around detailed_placement. Unlocked, the placer shifted cells all
   # over the block to make room (run f1: 3,075 um in all, up to 10.5 um),
@@ -568,6 +573,7 @@ if {$phase eq "apply"} {
     set name [$inst getName]
     if {![dict exists $original_masters $name]} { continue }
     if {[dict get $original_masters $name] ne [[$inst getMaster] getName]} { continue }
+    if {$name in $port_buffers_moved} { continue }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
