@@ -197,7 +197,12 @@ ECO_ROUTE_ATTEMPTS ?= 6
 # this many passes. In run f4c the second pass first stopped in its apply
 # phase, where repair_design could not build a net's tree from the first
 # pass's global routes (RSZ-0074, 47 of 48 pins reached); the phase now falls
-# back to placement estimates there (flow/eco.tcl).
+# back to placement estimates there (flow/eco.tcl). The passes also end once
+# one leaves no hold or slew miss and its threshold swaps found nothing more
+# for setup: in run f4's passes 2 to 5 the stage's own two-corner view kept
+# setup at -7.8 ps on the same 8 endpoints (dev_ready to device-queue
+# clock-gate enables) with no swap left, where the sign-off read +1.3 ps at SS
+# (run f4g), so further passes there only added hold buffers.
 ECO_PASSES ?= 5
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
@@ -229,8 +234,14 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 				done; \
 			done; \
 			tail -n 1 $(REPORTS)/eco.txt | grep -q "^ECO PASS DONE$$" || exit 1; \
-			tail -n 3 $(REPORTS)/eco.txt | grep -q "^pins left over the slew limit: 0$$" && \
-				tail -n 2 $(REPORTS)/eco.txt | grep -q "^endpoints left with negative slack: setup 0, hold 0$$" && break; \
+			pass_report=$$(sed -n "/^pass $$pass$$/,\$$p" $(REPORTS)/eco.txt); \
+			if echo "$$pass_report" | grep -q "^pins left over the slew limit: 0$$" && \
+				echo "$$pass_report" | grep -Eq "^endpoints left with negative slack: setup [0-9]+, hold 0$$"; then \
+				echo "$$pass_report" | grep -q "^endpoints left with negative slack: setup 0, hold 0$$" && break; \
+				echo "$$pass_report" | grep -q "^apply: 0 swaps$$" && { \
+					echo "passes end: no hold or slew miss left, and this pass's threshold swaps found nothing more for setup" >> $(REPORTS)/eco.txt; \
+					break; }; \
+			fi; \
 			cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_in.odb || exit 1; \
 		done; \
 		echo "ECO DONE" >> $(REPORTS)/eco.txt; \
