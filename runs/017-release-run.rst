@@ -55,40 +55,173 @@ ECO stage
 
 Each pass's report (``eco.txt``), shortened; the phase times are from the logs' dates.
 
-================================== ======================== ========================
- item                               pass 1                   pass 2
-================================== ======================== ========================
- stage view at the start            setup -69.1 ps,          setup -5.5 ps,
-                                    hold -12.1 ps            hold -4.2 ps
- threshold swaps                    301 (setup -5.7 ps)      0
- hold endpoints under 8 ps          1,257 to buffer,         165
-                                    12 left (setup slack)
- port balance                       58 delay buffers,        14 delay buffers,
-                                    100 registers moved up   43 registers moved up
- slew pins on the extraction        294 (38 after repair)    89 (0 after repair)
- fan-out split                      7 nets, 8 groups max     ``net22026``, 105 loads
-                                                             in 8 groups
- output port buffers moved          273 of 273 over 15 um    1 (legalized over 15 um
-                                                             in pass 1)
- clock leaf nets split              4                        1
- hold endpoints after clock edits   145 more                 10 more
- hold buffers                       1,402                    175
- cells new, resized or moved        2,155                    225
- nets to route again                4,100 (10,458 with       453 (1,684 with
-                                    their row neighbours)    their row neighbours)
- route                              DRT-1231 on              first attempt,
-                                    ``u_domain_state.``      39.5 min
-                                    ``domain[20].inverted``
-                                    ``[9]`` D after 7.5 min;
-                                    second attempt 61.3 min
- stage view after                   setup -5.5 ps (3),       setup -5.3 ps (3),
-                                    hold -4.2 ps (3)         hold +3.3 ps
- slew pins after                    89                       22
- pass time                          77.8 min                 51.1 min
-================================== ======================== ========================
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pass 1
+     - pass 2
+     - pass 3
+   * - stage view at the start
+     - setup -69.1 ps, hold -12.1 ps
+     - setup -5.5 ps, hold -4.2 ps
+     - setup -5.3 ps, hold +3.3 ps
+   * - threshold swaps
+     - 301 (setup to -5.7 ps)
+     - 0
+     - 0
+   * - hold endpoints under 8 ps
+     - 1,257 to buffer, 12 left for setup slack
+     - 165
+     - 71
+   * - port balance
+     - 58 delay buffers, 100 registers moved up
+     - 14 delay buffers, 43 moved up
+     - 3 delay buffers, 18 moved up
+   * - slew pins on the extraction
+     - 294 (38 after repair, 2 in the shift case)
+     - 89 (0 after repair)
+     - 22 (5 after repair)
+   * - fan-out split
+     - 7 nets
+     - ``net22026``, 105 loads in 8 groups
+     - ``net23538`` (96 loads, 8 groups), ``net23537`` (64 loads, 4 groups)
+   * - output port buffers moved to their pins
+     - 273 of 273 over 15 um
+     - 1 (legalized over 15 um in pass 1)
+     - 1
+   * - clock leaf nets split
+     - 4
+     - 1
+     - 1 (``eco_clock_split_net_4``, 85.9 ps, 3 sinks)
+   * - hold endpoints after the clock edits
+     - 145 more
+     - 10 more
+     - 6 more
+   * - hold buffers
+     - 1,402
+     - 175
+     - 77
+   * - cells new, resized or moved
+     - 2,155
+     - 225
+     - 94
+   * - nets routed again (with their row neighbours' nets)
+     - 4,100 (10,458)
+     - 453 (1,684)
+     - 180 (805)
+   * - route
+     - DRT-1231 on ``u_domain_state.domain[20].inverted[9]`` D after 7.5 min; second attempt
+       clean in 61.3 min
+     - first attempt, 39.5 min
+     - first attempt, 28.5 min
+   * - stage view after (endpoints under 0)
+     - setup -5.5 ps (3), hold -4.2 ps (3)
+     - setup -5.3 ps (3), hold +3.3 ps
+     - setup -5.3 ps (3), hold +7.1 ps
+   * - slew pins after
+     - 89
+     - 22
+     - 0
+   * - pass time
+     - 80 min
+     - 49 min
+     - 38 min
+
+Pass 3 ended the loop by the rule of 73d02a3 ("passes end: no hold or slew miss left, and this
+pass's threshold swaps found nothing more for setup"); the stage's three setup endpoints under 0
+are input-port paths read against the flow's port reference (above). The ECO stage took 2 h 47
+min in all (11:11 to 13:58).
 
 The DRT-1231 pin is the one that stopped runs f4c and f4d; the retry list starts empty in a make
 run. The first pass's route began with 62,079 violations in its first round, against 51,374 for
 the whole block in the main route: with 10,458 nets' wires off it is close to a full route.
 Pass 2's report names 44 split buffers for one net of 8 groups: the counter also counts the
 names that it skips because an earlier pass took them, so the figure overstates the cells added.
+Final stage and sign-off
+========================
+
+The final stage (fill, merge, reports) took 7.4 minutes, 13:58 to 14:06. The sign-off that
+``make signoff`` runs (``signoff run signoff/coniston.toml -j 10``) took 19.3 minutes. Its verdict
+lines::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         [the locked limits' folder beside the clone is missing, so nothing was compared]
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 31 s
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 59 s
+    PASS  bench        16 of 16 items passed, 63 s
+    PASS  design       14 of 14 items passed, 65 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  crossings    8 of 8 items passed, 97 s
+    PASS  equiv        6 of 6 items passed, 228 s
+    PASS  lvs          7 of 7 items passed, 269 s
+    PASS  parasitics   3 of 3 items passed, 317 s
+    PASS  electrical   13 of 13 items passed, 317 s
+    PASS  slack        42 of 42 items passed, 318 s
+    PASS  corners      11 of 11 items passed, 318 s
+    PASS  power        4 of 4 items passed, 470 s
+    PASS  gatesim      24 of 24 items passed, 588 s
+    PASS  rtl          6 of 6 items passed, 667 s
+    PASS  ir           2 of 2 items passed, 676 s
+    PASS  macros       19 of 19 items passed, 810 s
+    PASS  drc          3 of 3 items passed, 995 s
+    PASS  routing      6 of 6 items passed, 1022 s
+    PASS  mutants      2 of 2 items passed, 1078 s
+    PASS  exceptions   3 of 3 items passed, 1158 s
+    PASS  clocks       16 of 16 items passed, 1158 s
+    PASS  constrained  19 of 19 items passed, 1159 s
+    PASS  sdc          21 of 21 items passed, 1160 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS coniston: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock comparison is not applicable in a clone outside the project's own folder, which holds the
+locked limits beside it; the release run below compares it. The record check compared f5's
+figures with those of f4g in ``runs/signoff.csv`` and passed.
+
+Figures from the sign-off's report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - f5
+     - f4g
+   * - setup, func (SS / TT / FF)
+     - +2.7 / +158.4 / +243.0 ps; worst ``dev_ready`` to ``u_devq.u_data_clock_gate.u_icg_leaf5``
+       ENA
+     - +1.3 / +157.7 / +241.3 ps
+   * - hold, func (SS / TT / FF)
+     - +22.0 / +13.1 / +7.1 ps
+     - +12.7 / +9.4 / +6.2 ps
+   * - hold, shift at FF
+     - +6.8 ps
+     - +5.9 ps
+   * - data slew, capacitance
+     - 0 pins over in both modes at every corner; worst 0.300 ns at SS (``_83135_/A1``)
+     - 0 pins over; worst 0.311 ns at FF
+   * - clock slew at TT
+     - 53.5 ps (``u_devq.fetch_pending``)
+     - 51.3 ps
+   * - port skew, clk (SS / TT / FF)
+     - 47.7 / 29.7 / 24.4 ps against 58.8 ps; 0 of 2,818 port registers over
+     - 48.4 ps at SS
+   * - IR drop
+     - VDD 1.68% (11.7 mV), VSS 1.42% (9.97 mV), both at ``u_gate.u_required``
+     - the same
+   * - power (TT, workload)
+     - 81.84 mW (macros 48.90, clock 16.58, leakage 1.24)
+     - 81.79 mW
+   * - routing, DRC, LVS
+     - 0 router violations, 0 shorts, 0 of 84,309 signal nets open; 0 DRC violations; LVS
+       0 shorts, 0 opens
+     - the same
+   * - cells, area
+     - 83,839 placed cells, 16,060 um2 of cells, 52.8% of the core; wire 1,139,552 um
+     - 83,583 cells, 16,040 um2
