@@ -248,8 +248,10 @@ directly. Run f1 predates this step, and 13 of its ports met logic with no buffe
 f4's final netlist the 18 buffered input ports kept their pin on a net of another name, and the
 written netlist lost the connection from each such port to its buffer (the database, the GDS and
 its LVS were correct). The final stage now gives those nets the port's name; on the final netlists
-of runs f4c to f4g the sign-off's structure check passes. Some port buffers stand well inside the block (run
-f4: ``rx_ready``'s 47 µm from its pin), so the port's wire lies behind the buffer.
+of runs f4c to f5 the sign-off's structure check passes. Up to run f4g some output buffers stood
+well inside the block (``rx_ready``'s about 27 µm from its pin), so the port's wire and the NIC's load
+lay behind the buffer. Since run f5 the ECO stage moves every output buffer farther than 15 µm from
+its pin to the pin (273 in f5's first pass).
 
 Power
 =====
@@ -326,10 +328,10 @@ Drop
 
 Static drop within the block, from the bump to the cells, is held to 2% per rail at the typical
 corner, with every SRAM taken at 3 mW. Drops above the bumps (package and bump) add to it and belong
-to the NIC's own budget. Run f4g's sign-off measured 11.7 mV (1.68%) on VDD and 9.97 mV (1.42%) on
-VSS at these bump sites, both worst at the 64x28 SRAM ``u_gate.u_required`` by the east edge (258.9,
-27.1 µm), with a block power of 81.79 mW at the typical corner (runs f4 and f4c: the same drop,
-81.54 and 81.68 mW). The SRAM currents are the
+to the NIC's own budget. The sign-off of run f5 (release 1.0) measured 11.7 mV (1.68%) on VDD and
+9.97 mV (1.42%) on VSS at these bump sites, both worst at the 64x28 SRAM ``u_gate.u_required`` by the
+east edge (258.9, 27.1 µm), with a block power of 81.84 mW at the typical corner (runs f4 to f4g: the
+same drop, 81.54 to 81.79 mW). The SRAM currents are the
 specification's 3 mW each, not figures from their views, so the drop is an estimate.
 
 Scan
@@ -341,9 +343,10 @@ Scan
   directly, bypassing the synchronizers. Both are held at 0 in functional mode, with ``scan_in`` at 0.
 - The chains are built of SDFH flops, which have QN only, so each chain inverts. They are stitched by
   location after placement and ordered by clock branch after the tree, and they appear in the final
-  netlist. Runs f1, f4c and f4g have chains of 1,484 to 1,485 flops, and the scan shift simulation
-  shifted all 16 on their final databases without error (run records *First full pass to GDS*, *ECO
-  passes on run f4's routed database* and *ECO fan-out split and the port reference at FF*; since f4 the simulation delays register outputs by 10 ps,
+  netlist. Runs f1, f4c, f4g and f5 have chains of 1,484 to 1,485 flops, and the scan shift
+  simulation shifted all 16 on their final databases without error (run records *First full pass to
+  GDS*, *ECO passes on run f4's routed database*, *ECO fan-out split and the port reference at FF*
+  and *Release run: make signoff from a clean checkout*; since f4 the simulation delays register outputs by 10 ps,
   as a delay-free netlist let one register take its neighbour's new value in the same edge).
 - The ``reg_clk`` flops sit at the head of chain 0 and hand over to the ``clk`` flops through a DLLx1
   lockup latch, which is open while ``reg_clk`` is low.
@@ -405,11 +408,11 @@ On sample ports of every interface, both ends of the wide buses included, the mo
 clock-to-output must agree with the block's within 2 ps. On run f4's final database (run record
 *Pin-edge clearance and late port registers*) it failed at every corner: on ``scan_in[0]``, through
 the written netlist's input-port nets (fixed since), and on ``rx_ready``'s clock-to-output, 2.4 to
-2.8 ps off, whose buffer stands 47 µm from its pin, so that the model adds the NIC's load at the
-buffer rather than at the end of that wire. On the final databases of runs f4e and f4g (run record
-*ECO fan-out split and the port reference at FF*) 21 of the 22 sample ports agree within 2 ps at
-every corner, ``scan_in[0]`` within 0.01 ps, and ``rx_ready`` is 2.0 to 2.8 ps off, for the same
-reason: the check fails.
+2.8 ps off, whose buffer stood inside the block, so that the model added the NIC's load at the
+buffer rather than at the end of the port's wire. Runs f4e and f4g still missed on ``rx_ready``
+(2.0 to 2.8 ps). On run f5's final database (release 1.0; run record *Release run: make signoff
+from a clean checkout*), with the output buffers at their pins, all 22 sample ports agree within
+0.77 ps at every corner (``rx_ready`` 0.67 to 0.77 ps), and the check passes.
 
 ``write_timing_model`` gives each output one clock-to-output arc, the late one, and the NIC's STA uses
 it for early analysis too. The model is therefore optimistic for hold at the NIC's inputs. On run f1's
@@ -417,6 +420,6 @@ final database at SS the block's earliest clock-to-output was up to about 300 ps
 model's arc (``hst_valid``). The NIC must take our early clock-to-output from the block's own timing
 (the netlist, SPEF and SDC above) or add that margin to its hold checks.
 
-Views have so far been written from the final databases of runs f1, f4, f4e and f4g. Run f4g's
-final database passed the sign-off (SIGNOFF PASS); its views fail the model check on ``rx_ready``
-as above, and it was not built by one ``make`` from a clean checkout, so it is not a release.
+Views have been written from the final databases of runs f1, f4, f4e, f4g and f5. Release 1.0 is
+run f5's: ``make signoff`` from a clean checkout of 73d02a3 built them, its sign-off ended SIGNOFF
+PASS, and so did the release sign-off.

@@ -225,3 +225,54 @@ Figures from the sign-off's report:
    * - cells, area
      - 83,839 placed cells, 16,060 um2 of cells, 52.8% of the core; wire 1,139,552 um
      - 83,583 cells, 16,040 um2
+
+Project scripts
+===============
+
+``make signoff`` ran the project's scripts after the sign-off, each on f5's final database:
+
+- ``make cell-list-final``: ``PASS no off-list instance, SLVT 1.04% of 83839`` (RVT 68,755, 82.01%;
+  LVT 14,215, 16.96%; SLVT 869; no DFFHQx4).
+- ``make xcheck-final``: ``XCHECK PASS: no control output unknown in 704 cycles after reset``.
+- ``make scan-shift``: ``SCAN SHIFT PASS: 16 chains of 1484 to 1485 flops shift with one inversion
+  a flop`` (1,509 shifts, 380,112 stage checks, 388 output checks, 0 errors).
+- ``make views`` and ``make views-check``: ``VIEWS CHECK PASS`` at the slow, typical and fast
+  corners. The largest judged difference between a model and STA of the block is 0.77 ps (slow),
+  0.75 ps (typical) and 0.72 ps (fast), all on ``rx_ready``'s clock-to-output, which f4g missed
+  by 2.0 to 2.8 ps with its buffer inside the block (f5: -0.71 / -0.77 ps at SS, fall / rise).
+  ``csr_rdata[0]``, 1.5 ps off in f4g, is 0.30 ps off; ``hst_valid`` 0.13 ps.
+- ``make views-check-test``: the slow model written from the SPEF with capacitance 10% high fails
+  (setup 15 of 22 ports beyond 2 ps, hold 15 of 22, clock-to-out 20 of 22), as it must.
+- ``make clock-groups``: port registers of ``clk`` from 423.5 to 500.8 ps at SS (mean 453.6 ps),
+  0 beyond 58.8 ps of the clock's mean in any group; ``hst_`` has the widest spread, 77.3 ps.
+
+``make signoff`` ended with status 0, 5 h 43 min after it began (09:01 to 14:44, the project's
+scripts 18 minutes of it).
+
+Release sign-off
+================
+
+``signoff run signoff/coniston.toml -j 10 --release --out build/signoff/release``, on f5's build
+folder from the project's own folder at 25b78ef (73d02a3 with this run record added; the sign-off's
+inputs are the same files), took 25.8 minutes beside the project's scripts. It compares the locked
+limits too::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS coniston: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other line matches the sign-off above, with the same figures. A full sign-off with
+``--record`` then wrote f5's figures to ``runs/signoff.csv`` (the release bars do not allow both in
+one run).
+
+Hand-off
+========
+
+``make signoff`` built, in ``build/coniston/views``: ``coniston.gds`` (the SRAMs as the kit's named
+empty cells), ``coniston.v`` (final netlist), ``coniston.lef`` (the L with its pins, obstructed
+on M1 to M9 over the L and opened at the pins; the abstract step reported 2 to 1,090 obstruction
+rectangles a layer), ``coniston_slow.lib``,
+``coniston_typical.lib`` and ``coniston_fast.lib`` (each written in a session of its own from the
+routed database and its SPEF, without a driving cell on the clocks), the SPEF per corner,
+``coniston_func.sdc`` and ``coniston_shift.sdc``; the cell-list report is
+``build/coniston/reports/asap7/coniston/base/cell_list_final.txt``. None of them is committed.

@@ -306,3 +306,15 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 0 (sign-off)
      - 24,648 at the final stage
      - ECO fan-out split and the port reference at FF
+   * - f5
+     - 73d02a3
+     - ``make signoff`` on a clean clone with an empty build folder: synthesis to detailed route
+       (the same databases as f4), three ECO passes (output port buffers to their pins), final
+       stage, full sign-off: SIGNOFF PASS; the project's scripts pass, views check included
+     - +2.7 (sign-off, SS)
+     - 0
+     - +6.8 at FF (sign-off, shift)
+     - 0
+     - 0 (sign-off)
+     - 24,668 at the final stage
+     - Release run: make signoff from a clean checkout
