@@ -338,3 +338,23 @@ Makefile target.
        -1.46 ps, as the sign-off. Sign-off ``slack`` on run f4g's final database, after two more
        passes (f0df38d also looks up the paths from input ports on their own): hold +6.2 ps at FF
        in ``func`` and +5.9 ps in ``shift``.
+   * - D16
+     - The flow buffers the ports at the start of global placement, and the placer put some output
+       buffers far inside the block (``rx_ready``'s about 27 um from its pin in runs f4 to f4g, 273
+       output buffers over 15 um). The port's wire, and the NIC's load at its end, then lie behind
+       the buffer, and the timing model, whose output tables take the load at the pin, read
+       ``rx_ready``'s clock-to-output 2.0 to 2.8 ps short of STA of the block.
+     - Blocks the hand-off views (model check, 2 ps)
+     - The ECO stage moves each output buffer farther than 15 um from its pin to the pin, unless
+       its path has under 20 ps of setup slack, and legalizes it (d32b218).
+     - ``make views-check`` on run f5's final database: all 22 sample ports within 0.77 ps at each
+       corner; sign-off ``slack`` and ``electrical`` on the same database pass.
+   * - D17
+     - The ECO stage's passes ended only with no negative slack in the stage's own two-corner view,
+       where setup on input-port paths reads 8.7 ps worse than the sign-off at SS alone (the port
+       reference, as in D15). Runs f4c to f4g ran all five passes with setup held at -7.8 ps on
+       the same 8 endpoints, each pass about 50 minutes.
+     - Holds the make run to five passes
+     - The passes also end once one leaves no hold or slew miss and its threshold swaps found
+       nothing more for setup (73d02a3).
+     - Run f5: the loop ended after pass 3 of 5; the sign-off read +2.7 ps of setup at SS.
