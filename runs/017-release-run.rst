@@ -262,8 +262,9 @@ limits too::
     SIGNOFF PASS coniston: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every other line matches the sign-off above, with the same figures. A full sign-off with
-``--record`` then wrote f5's figures to ``runs/signoff.csv`` (the release bars do not allow both in
-one run).
+``--record --out build/signoff/record`` then wrote f5's figures to ``runs/signoff.csv`` (the release
+bars do not allow both in one run): ``SIGNOFF PASS coniston: 28 passed``, with the record check not
+applicable in the run that writes it, 20.3 minutes.
 
 Hand-off
 ========
@@ -276,3 +277,9 @@ rectangles a layer), ``coniston_slow.lib``,
 routed database and its SPEF, without a driving cell on the clocks), the SPEF per corner,
 ``coniston_func.sdc`` and ``coniston_shift.sdc``; the cell-list report is
 ``build/coniston/reports/asap7/coniston/base/cell_list_final.txt``. None of them is committed.
+
+CI
+==
+
+``.ci/run`` on a clean clone of 9938991 (this record's commit before this section), with an empty
+home folder and nothing else running: 14 of 14 steps passed in 996 s (16.6 minutes).

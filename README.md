@@ -25,8 +25,9 @@ the clock-group report all pass. The release sign-off (`--release`) on f5's data
 **SIGNOFF PASS** with 29 checks, the lock comparison included. Figures below are from f5 unless a
 row names another run.
 
-CI: `.ci/run` on a clean checkout of 0089d59 passed in 803 s (13.4 minutes); on a clean clone of
-88a2311, 14 of 14 steps in 923 s with a sign-off beside it. Global placement is most of it.
+CI: `.ci/run` on a clean clone of 9938991 (release 1.0's flow with its documents) passed 14 of 14
+steps in 996 s (16.6 minutes), alone on this machine; a clean checkout of 0089d59 passed in 803 s
+(13.4 minutes). Global placement is most of it.
 
 ## Release 1.0
 
@@ -91,7 +92,7 @@ with DRC and LVS clean by the sign-off; setup at every corner; the final netlist
 ECO stage on the routed database that is part of `make` and ends its passes by rule; output port
 buffers at their pins, and the hand-off views with the timing-model check passing at every corner
 (run f5); `make signoff` from a clean checkout ending SIGNOFF PASS with the project's scripts
-passing (run f5); the release sign-off (SIGNOFF PASS, 29 checks); CI at 13.4 minutes with coverage
+passing (run f5); the release sign-off (SIGNOFF PASS, 29 checks); CI at 13 to 17 minutes with coverage
 among its sign-off checks.
 
 Open:
