@@ -160,6 +160,10 @@ module coniston #(
   logic [8:0]         required_tag1;
   logic               passed0;
   logic               passed1;
+  logic [8:0]         next_tag0;
+  logic [8:0]         next_tag1;
+  logic               next_passed0;
+  logic               next_passed1;
   logic               release_ready;
   logic               release_take;
   logic [511:0]       release_data;
@@ -450,6 +454,8 @@ module coniston #(
     .watermark        (watermark0),
     .query_tag        (required_tag0),
     .query_passed     (passed0),
+    .next_tag         (next_tag0),
+    .next_passed      (next_passed0),
     .capture_allow    (capture_allow[0]),
     .capture_clear    (capture_clear),
     .capture_take     (capture_take[0]),
@@ -477,6 +483,8 @@ module coniston #(
     .watermark        (watermark1),
     .query_tag        (required_tag1),
     .query_passed     (passed1),
+    .next_tag         (next_tag1),
+    .next_passed      (next_passed1),
     .capture_allow    (capture_allow[1]),
     .capture_clear    (capture_clear),
     .capture_take     (capture_take[1]),
@@ -509,6 +517,10 @@ module coniston #(
     .required_tag1   (required_tag1),
     .passed0         (passed0),
     .passed1         (passed1),
+    .next_tag0       (next_tag0),
+    .next_tag1       (next_tag1),
+    .next_passed0    (next_passed0),
+    .next_passed1    (next_passed1),
     .flush_issued    (flush_issued),
     .flush_answered  (flush_answered),
     .release_ready   (release_ready),

@@ -149,16 +149,25 @@ module coniston_csr #(
   end
 
   // Acknowledge and read data belong to the register port, so only the register reset clears them.
-  // An access is done only at an edge where the core is out of reset.
+  // The core reset falls asynchronously, so it reaches the acknowledge alone: the read data loads on
+  // perform, from registers that the reset could not have touched before this edge unless it was
+  // already low here. An access is acknowledged only at an edge where the core is out of reset, and
+  // is otherwise performed again after the reset.
   always_ff @(posedge clk) begin
     if (!register_reset_n) begin
       ack_core <= 1'b0;
-      csr_rdata <= '0;
     end else if (perform && reset_n) begin
       ack_core <= 1'b1;
-      csr_rdata <= access_write ? 32'd0 : read_value;
     end else if (!request_core) begin
       ack_core <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!register_reset_n) begin
+      csr_rdata <= '0;
+    end else if (perform) begin
+      csr_rdata <= access_write ? 32'd0 : read_value;
     end
   end
 

@@ -12,7 +12,7 @@ module coniston_devq (
   input  logic [45:0]  push_address,
   input  logic [63:0]  push_be,
   input  logic [511:0] push_data,
-  output logic [6:0]   occupancy,
+  output logic [6:0]   occupancy,        // entries in the queue slots, not yet fetched
 
   // DEVICE PORT
   output logic         dev_valid,
@@ -29,44 +29,57 @@ module coniston_devq (
   output logic         flush_spurious    // pulse: dev_flush_done with no flush outstanding
 );
 
-  logic [5:0]   write_index;
-  logic [5:0]   head_index;
-  logic [63:0]  head_select;             // one-hot copy of head_index
-  logic [45:0]  head_address;
-  logic [63:0]  head_be;
-  logic         data_push;
-  logic         data_pushed;             // data beat pushed in the previous cycle
-  logic         head_flush;
-  logic         fetch;                   // head entry fetched this cycle
-  logic         fetch_pending;           // fetched head on the macro outputs this cycle
-  logic         capture;
-  logic         ram_enable;
-  logic [5:0]   ram_address;
-  logic [255:0] data_low;
-  logic [255:0] data_high;
-  logic [45:0]  entry_address [64];
-  logic [63:0]  entry_be [64];
-  logic [63:0]  entry_flush;
-  logic         side_clk;
-  logic         side_enable;
-  logic         data_clk;
-  logic         data_enable;
-  logic         flush_done_q;
-  logic [6:0]   flush_sent;
-  logic [6:0]   occupancy_up;
-  logic [6:0]   occupancy_down;
-  logic [6:0]   occupancy_next;
-  logic         flush_outstanding;
+  localparam int SIDE = 46 + 64 + 1;     // address, byte enables, flush
+  localparam int ITEM = 512 + SIDE;
+
+  logic [5:0]      write_index;
+  logic [5:0]      fetch_index;
+  logic [63:0]     fetch_select;          // one-hot copy of fetch_index
+  logic            data_push;
+  logic            data_pushed;           // data beat pushed in the previous cycle
+  logic            fetch_flush;
+  logic            fetch;                 // entry at fetch_index taken from the queue this cycle
+  logic            fetch_pending;         // that entry on the macro outputs this cycle
+  logic            ram_enable;
+  logic [5:0]      ram_address;
+  logic [255:0]    data_low;
+  logic [255:0]    data_high;
+  logic [SIDE-1:0] entry_side [64];
+  logic [SIDE-1:0] fetch_side;
+  logic [SIDE-1:0] pending_side;
+  logic [ITEM-1:0] pending_item;
+  logic            flush_done_q;
+  logic [6:0]      flush_sent;
+  logic [6:0]      occupancy_up;
+  logic [6:0]      occupancy_down;
+  logic [6:0]      occupancy_next;
+  logic            flush_outstanding;
+
+  // STAGING AND OUTPUT
+  logic            output_free;           // output register empty or sending this cycle
+  logic            output_load;
+  logic [ITEM-1:0] output_item;
+  logic            first_valid;
+  logic            first_load;
+  logic            first_clk;
+  logic [ITEM-1:0] first_item;
+  logic [ITEM-1:0] first_item_next;
+  logic            second_valid;
+  logic            second_load;
+  logic            second_clk;
+  logic [ITEM-1:0] second_item;
+  logic            side_clk;
+  logic            side_enable;
+  logic            data_clk;
+  logic            data_enable;
 
   // ENTRY SIDEBAND
   assign data_push = push && !push_flush;
 
   for (genvar i = 0; i < 64; i++) begin : g_entry
-    logic        entry_clk;
-    logic        entry_enable;
-    logic [45:0] address;
-    logic [63:0] be;
-    logic        flush;
+    logic            entry_clk;
+    logic            entry_enable;
+    logic [SIDE-1:0] side;
 
     // Enable forced on in reset so the gated flops take their reset
     assign entry_enable = (push && write_index == 6'(i)) || !rst_n;
@@ -80,39 +93,32 @@ module coniston_devq (
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        address <= '0;
-        be <= '0;
-        flush <= 1'b0;
+        side <= '0;
       end else begin
-        address <= push_flush ? '0 : push_address;
-        be <= push_flush ? '0 : push_be;
-        flush <= push_flush;
+        side <= push_flush ? SIDE'(1) : {push_address, push_be, 1'b0};
       end
     end
 
-    assign entry_address[i] = address;
-    assign entry_be[i] = be;
-    assign entry_flush[i] = flush;
+    assign entry_side[i] = side;
   end
 
-  // HEAD SELECT
-  // The sideband is selected with a one-hot pointer to keep the select fanout off a binary decode.
+  // FETCH
+  // The entry at fetch_index leaves its queue slot when it is fetched, with its sideband registered
+  // beside the macro read, so the slot is free for a push in the next cycle. A flush entry needs no
+  // read. An entry is fetched only while a staging register is sure to be free for it, whatever
+  // dev_ready does.
   always_comb begin
-    head_address = '0;
-    head_be = '0;
+    fetch_side = '0;
     for (int i = 0; i < 64; i++) begin
-      head_address = head_address | (entry_address[i] & {46{head_select[i]}});
-      head_be = head_be | (entry_be[i] & {64{head_select[i]}});
+      fetch_side = fetch_side | (entry_side[i] & {SIDE{fetch_select[i]}});
     end
   end
 
-  assign head_flush = |(entry_flush & head_select);
-
-  // BUFFER MEMORIES
-  // A fetch of a data entry waits for a cycle without a push, and the head is fetched again if the output register was still full.
-  assign fetch = occupancy != 7'd0 && !fetch_pending && (head_flush || !data_push);
-  assign ram_enable = data_push || (fetch && !head_flush);
-  assign ram_address = data_push ? write_index : head_index;
+  assign fetch_flush = fetch_side[0];
+  assign fetch = occupancy != 7'd0 && (fetch_flush || !data_push)
+              && 2'(first_valid) + 2'(second_valid) + 2'(fetch_pending) < 2'd2;
+  assign ram_enable = data_push || (fetch && !fetch_flush);
+  assign ram_address = data_push ? write_index : fetch_index;
 
   coniston_ram_64x256 u_data_low (
     .clk        (clk),
@@ -132,15 +138,23 @@ module coniston_devq (
     .read_data  (data_high)
   );
 
-  // POINTERS AND OCCUPANCY
-  assign capture = fetch_pending && (!dev_valid || dev_ready);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_side <= '0;
+    end else if (fetch) begin
+      pending_side <= fetch_side;
+    end
+  end
 
-  // Both counts are prepared from the flop, so dev_ready, late from the port, only selects between them
+  assign pending_item = {data_high, data_low, pending_side};
+
+  // POINTERS AND OCCUPANCY
+  // Both counts are prepared from the flop, so only the push selects between them
   assign occupancy_up = occupancy + 7'd1;
   assign occupancy_down = occupancy - 7'd1;
 
   always_comb begin
-    case ({push, capture})
+    case ({push, fetch})
       2'b10: occupancy_next = occupancy_up;
       2'b01: occupancy_next = occupancy_down;
       default: occupancy_next = occupancy;
@@ -150,8 +164,8 @@ module coniston_devq (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      head_index <= '0;
-      head_select <= 64'd1;
+      fetch_index <= '0;
+      fetch_select <= 64'd1;
       occupancy <= '0;
       fetch_pending <= 1'b0;
       data_pushed <= 1'b0;
@@ -159,9 +173,9 @@ module coniston_devq (
       if (push) begin
         write_index <= write_index + 6'd1;
       end
-      if (capture) begin
-        head_index <= head_index + 6'd1;
-        head_select <= {head_select[62:0], head_select[63]};
+      if (fetch) begin
+        fetch_index <= fetch_index + 6'd1;
+        fetch_select <= {fetch_select[62:0], fetch_select[63]};
       end
       occupancy <= occupancy_next;
       fetch_pending <= fetch;
@@ -172,17 +186,63 @@ module coniston_devq (
   assign space = !occupancy[6];
   assign rate_ok = !data_pushed;
 
-  // OUTPUT REGISTER
-  always_ff @(posedge clk) begin
+  // STAGING REGISTERS
+  // Fetched entries wait in two registers, the older in the first, while the output register is held.
+  // The output register takes the oldest fetched entry in any cycle in which it is empty or sending.
+  assign output_free = !dev_valid || dev_ready;
+  assign output_load = output_free && (first_valid || fetch_pending);
+  assign output_item = first_valid ? first_item : pending_item;
+
+  assign first_load = output_free ? first_valid && (second_valid || fetch_pending)
+                                  : !first_valid && fetch_pending;
+  assign first_item_next = second_valid ? second_item : pending_item;
+  assign second_load = fetch_pending && first_valid && (output_free ? second_valid : !second_valid);
+
+  coniston_clock_gate u_first_clock_gate (
+    .clk         (clk),
+    .enable      (first_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  coniston_clock_gate u_second_clock_gate (
+    .clk         (clk),
+    .enable      (second_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
     if (!rst_n) begin
-      dev_valid <= 1'b0;
+      first_item <= '0;
     end else begin
-      dev_valid <= capture || (dev_valid && !dev_ready);
+      first_item <= first_item_next;
     end
   end
 
-  assign side_enable = capture || !rst_n;
-  assign data_enable = (capture && !head_flush) || !rst_n;
+  always_ff @(posedge second_clk) begin
+    if (!rst_n) begin
+      second_item <= '0;
+    end else begin
+      second_item <= pending_item;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      second_valid <= 1'b0;
+      dev_valid <= 1'b0;
+    end else begin
+      first_valid <= 2'(first_valid) + 2'(second_valid) + 2'(fetch_pending) > 2'(output_free);
+      second_valid <= 2'(first_valid) + 2'(second_valid) + 2'(fetch_pending) > 2'(output_free) + 2'd1;
+      dev_valid <= output_load || !output_free;
+    end
+  end
+
+  // OUTPUT REGISTER
+  assign side_enable = output_load || !rst_n;
+  assign data_enable = (output_load && !output_item[0]) || !rst_n;
 
   coniston_clock_gate u_side_clock_gate (
     .clk         (clk),
@@ -200,13 +260,11 @@ module coniston_devq (
 
   always_ff @(posedge side_clk) begin
     if (!rst_n) begin
-      dev_flush <= 1'b0;
       dev_addr <= '0;
       dev_be <= '0;
+      dev_flush <= 1'b0;
     end else begin
-      dev_flush <= head_flush;
-      dev_addr <= head_address;
-      dev_be <= head_be;
+      {dev_addr, dev_be, dev_flush} <= output_item[SIDE-1:0];
     end
   end
 
@@ -215,7 +273,7 @@ module coniston_devq (
     if (!rst_n) begin
       dev_data <= '0;
     end else begin
-      dev_data <= {data_high, data_low};
+      dev_data <= output_item[ITEM-1:SIDE];
     end
   end
 

@@ -23,6 +23,10 @@ module coniston_gate (
   output logic [8:0]   required_tag1,    // to the query of tracker 1
   input  logic         passed0,
   input  logic         passed1,
+  output logic [8:0]   next_tag0,        // entry behind the head, to the second queries
+  output logic [8:0]   next_tag1,
+  input  logic         next_passed0,
+  input  logic         next_passed1,
   input  logic [6:0]   flush_issued,
   input  logic [6:0]   flush_answered,
 
@@ -38,47 +42,60 @@ module coniston_gate (
   output logic [6:0]   occupancy
 );
 
-  logic [5:0]   write_index;
-  logic [5:0]   head_index;
-  logic [63:0]  head_select;             // one-hot copy of head_index
-  logic [45:0]  head_address;
-  logic [15:0]  head_stag;
-  logic [8:0]   head_domain;
-  logic [3:0]   head_quarters_next;
-  logic         reading;                 // head read on the macros this cycle
-  logic         read_pending;            // head read data on the macro outputs this cycle
-  logic         head_loaded;
-  logic         ram_enable;
-  logic [5:0]   ram_address;
-  logic [3:0]   quarter_full;
-  logic [3:0]   quarter_any;
-  logic [27:0]  required_write;
-  logic [255:0] data_low;
-  logic [255:0] data_high;
-  logic [27:0]  required_read;
-  logic [45:0]  entry_address [64];
-  logic [15:0]  entry_stag [64];
-  logic [8:0]   entry_domain [64];
-  logic [3:0]   entry_quarters [64];
-  logic         head_clk;
-  logic         head_enable;
-  logic [27:0]  head_required;           // touched[2:0], tag0, tag1, flush sequence
-  logic [3:0]   head_quarters;
-  logic         path0_sticky;
-  logic         path1_sticky;
-  logic         path0_ok;
-  logic         path1_ok;
-  logic         flush_ok;
-  logic [6:0]   flush_offset;
-  logic [6:0]   flush_outstanding;
-  logic [6:0]   occupancy_up;
-  logic [6:0]   occupancy_down;
-  logic [6:0]   occupancy_next;
-  logic         crowded;                 // 48 entries or more
-  logic         crowded_next;
-  logic         space_next;
-  logic [7:0]   wait_count;
-  logic         waited;
+  localparam int SIDE = 75;               // address, steering tag, domain, quarter mask
+  localparam int SLOT = 512 + 28 + SIDE;
+
+  logic [5:0]      write_index;
+  logic [5:0]      fetch_index;
+  logic [63:0]     fetch_select;          // one-hot copy of fetch_index
+  logic [6:0]      stored;                // entries in the macros and not yet in the front slots
+  logic            reading;               // macro read of the entry at fetch_index this cycle
+  logic            read_pending;          // that entry on the macro outputs this cycle
+  logic            bypass;                // entry written this cycle goes straight to a front slot
+  logic            ram_enable;
+  logic [5:0]      ram_address;
+  logic [3:0]      quarter_full;
+  logic [3:0]      quarter_any;
+  logic [27:0]     required_write;
+  logic [255:0]    data_low;
+  logic [255:0]    data_high;
+  logic [27:0]     required_read;
+  logic [SIDE-1:0] entry_side [64];
+  logic [SIDE-1:0] fetch_side;
+  logic [SIDE-1:0] read_side;             // sideband of the entry on the macro outputs
+  logic [SLOT-1:0] enqueue_slot;
+  logic [SLOT-1:0] read_slot;
+  logic [6:0]      occupancy_up;
+  logic [6:0]      occupancy_down;
+  logic [6:0]      occupancy_next;
+  logic            crowded;               // 48 entries or more
+  logic            crowded_next;
+  logic            space_next;
+  logic [7:0]      wait_count;
+  logic            waited;
+
+  // FRONT SLOTS
+  logic            head_valid;
+  logic            head_stays;
+  logic            head_load;
+  logic            head_clk;
+  logic [SLOT-1:0] head_slot;
+  logic [SLOT-1:0] head_slot_next;
+  logic [27:0]     head_required;         // touched[2:0], tag0, tag1, flush sequence
+  logic [3:0]      head_quarters;
+  logic            head_sticky0;
+  logic            head_sticky1;
+  logic            head_ok;
+  logic            next_valid;
+  logic            next_load;
+  logic            next_clk;
+  logic [SLOT-1:0] next_slot;
+  logic [SLOT-1:0] next_slot_next;
+  logic [27:0]     next_required;
+  logic            next_sticky0;
+  logic            next_sticky1;
+  logic            next_ok;
+  logic [6:0]      flush_outstanding;
 
   // QUARTER MASK
   always_comb begin
@@ -92,12 +109,9 @@ module coniston_gate (
 
   // ENTRY SIDEBAND
   for (genvar i = 0; i < 64; i++) begin : g_entry
-    logic        entry_clk;
-    logic        entry_enable;
-    logic [45:0] address;
-    logic [15:0] stag;
-    logic [8:0]  domain;
-    logic [3:0]  quarters;
+    logic            entry_clk;
+    logic            entry_enable;
+    logic [SIDE-1:0] side;
 
     // Enable forced on in reset so the gated flops take their reset
     assign entry_enable = (enqueue && write_index == 6'(i)) || !rst_n;
@@ -111,29 +125,38 @@ module coniston_gate (
 
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        address <= '0;
-        stag <= '0;
-        domain <= '0;
-        quarters <= '0;
+        side <= '0;
       end else begin
-        address <= enqueue_address;
-        stag <= enqueue_stag;
-        domain <= enqueue_domain;
-        quarters <= quarter_full;
+        side <= {enqueue_address, enqueue_stag, enqueue_domain, quarter_full};
       end
     end
 
-    assign entry_address[i] = address;
-    assign entry_stag[i] = stag;
-    assign entry_domain[i] = domain;
-    assign entry_quarters[i] = quarters;
+    assign entry_side[i] = side;
+  end
+
+  // The sideband of the entry read from the macros is selected with a one-hot pointer and registered
+  // beside the read, so the front slots load it with the macro outputs.
+  always_comb begin
+    fetch_side = '0;
+    for (int i = 0; i < 64; i++) begin
+      fetch_side = fetch_side | (entry_side[i] & {SIDE{fetch_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_side <= '0;
+    end else if (reading) begin
+      read_side <= fetch_side;
+    end
   end
 
   // ENTRY MEMORIES
-  // The macros are single-port, so the head is read only in a cycle without an entry write.
-  assign reading = !enqueue && !head_loaded && !read_pending && occupancy != 7'd0;
+  // Every entry is written to the macros. The single port reads an entry that missed the front slots
+  // only in a cycle without an entry write, and only when a front slot will be free for it.
+  assign reading = !enqueue && stored != 7'd0 && 2'(head_valid) + 2'(next_valid) + 2'(read_pending) < 2'd2;
   assign ram_enable = enqueue || reading;
-  assign ram_address = enqueue ? write_index : head_index;
+  assign ram_address = enqueue ? write_index : fetch_index;
   assign required_write = {enqueue_touched, enqueue_tag0, enqueue_tag1, enqueue_flush};
 
   coniston_ram_64x256 u_data_low (
@@ -163,6 +186,77 @@ module coniston_gate (
     .read_data  (required_read)
   );
 
+  // FRONT FILL
+  // The head and the entry behind it are held in registers. They fill in order from the slot that
+  // stays, the entry behind the head, the entry on the macro outputs, and the entry written this
+  // cycle, which bypasses the macros when nothing older waits in them and a slot is free.
+  assign enqueue_slot = {enqueue_data, required_write, enqueue_address, enqueue_stag, enqueue_domain, quarter_full};
+  assign read_slot = {data_high, data_low, required_read, read_side};
+
+  assign head_stays = head_valid && !release_take;
+  assign bypass = enqueue && stored == 7'd0 && 2'(head_stays) + 2'(next_valid) + 2'(read_pending) < 2'd2;
+  assign head_load = !head_stays && (next_valid || read_pending || bypass);
+  assign next_load = (head_stays || next_valid) ? (read_pending || bypass) && !(head_stays && next_valid)
+                                                : read_pending && bypass;
+
+  always_comb begin
+    if (next_valid) begin
+      head_slot_next = next_slot;
+    end else if (read_pending) begin
+      head_slot_next = read_slot;
+    end else begin
+      head_slot_next = enqueue_slot;
+    end
+  end
+
+  // The next slot takes the macro outputs unless the head or the next slot took them this cycle
+  always_comb begin
+    if (read_pending && (head_stays || next_valid)) begin
+      next_slot_next = read_slot;
+    end else begin
+      next_slot_next = enqueue_slot;
+    end
+  end
+
+  coniston_clock_gate u_head_clock_gate (
+    .clk         (clk),
+    .enable      (head_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  coniston_clock_gate u_next_clock_gate (
+    .clk         (clk),
+    .enable      (next_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_slot <= '0;
+    end else begin
+      head_slot <= head_slot_next;
+    end
+  end
+
+  always_ff @(posedge next_clk) begin
+    if (!rst_n) begin
+      next_slot <= '0;
+    end else begin
+      next_slot <= next_slot_next;
+    end
+  end
+
+  assign {release_data, head_required, release_address, release_stag, release_domain, head_quarters} = head_slot;
+  assign next_required = next_slot[SIDE +: 28];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      release_be[16*q +: 16] = {16{head_quarters[q]}};
+    end
+  end
+
   // POINTERS AND OCCUPANCY
   // The next count and both flags are prepared from the flop, so the late release_take only selects
   assign occupancy_up = occupancy + 7'd1;
@@ -191,97 +285,73 @@ module coniston_gate (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      head_index <= '0;
-      head_select <= 64'd1;
+      fetch_index <= '0;
+      fetch_select <= 64'd1;
+      stored <= '0;
       occupancy <= '0;
       crowded <= 1'b0;
       space <= 1'b1;
       read_pending <= 1'b0;
-      head_loaded <= 1'b0;
+      head_valid <= 1'b0;
+      next_valid <= 1'b0;
     end else begin
       if (enqueue) begin
         write_index <= write_index + 6'd1;
       end
-      if (release_take) begin
-        head_index <= head_index + 6'd1;
-        head_select <= {head_select[62:0], head_select[63]};
+      if (reading || bypass) begin
+        fetch_index <= fetch_index + 6'd1;
+        fetch_select <= {fetch_select[62:0], fetch_select[63]};
+      end
+      if (enqueue && !bypass) begin
+        stored <= stored + 7'd1;
+      end else if (reading) begin
+        stored <= stored - 7'd1;
       end
       occupancy <= occupancy_next;
       crowded <= crowded_next;
       space <= space_next;
       read_pending <= reading;
-      head_loaded <= (head_loaded && !release_take) || read_pending;
-    end
-  end
-
-  // HEAD REGISTER
-  // The sideband is selected with a one-hot pointer to keep the select fanout off a binary decode.
-  always_comb begin
-    head_address = '0;
-    head_stag = '0;
-    head_domain = '0;
-    head_quarters_next = '0;
-    for (int i = 0; i < 64; i++) begin
-      head_address = head_address | (entry_address[i] & {46{head_select[i]}});
-      head_stag = head_stag | (entry_stag[i] & {16{head_select[i]}});
-      head_domain = head_domain | (entry_domain[i] & {9{head_select[i]}});
-      head_quarters_next = head_quarters_next | (entry_quarters[i] & {4{head_select[i]}});
-    end
-  end
-
-  assign head_enable = read_pending || !rst_n;
-
-  coniston_clock_gate u_head_clock_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
-      release_data <= '0;
-      head_required <= '0;
-      release_address <= '0;
-      release_stag <= '0;
-      release_domain <= '0;
-      head_quarters <= '0;
-    end else begin
-      release_data <= {data_high, data_low};
-      head_required <= required_read;
-      release_address <= head_address;
-      release_stag <= head_stag;
-      release_domain <= head_domain;
-      head_quarters <= head_quarters_next;
-    end
-  end
-
-  always_comb begin
-    for (int q = 0; q < 4; q++) begin
-      release_be[16*q +: 16] = {16{head_quarters[q]}};
+      head_valid <= head_stays || next_valid || read_pending || bypass;
+      next_valid <= 3'(head_stays) + 3'(next_valid) + 3'(read_pending) + 3'(bypass) >= 3'd2;
     end
   end
 
   // RELEASE CONDITION
+  // Both front slots are judged in every clock, so an entry is judged from the clock after it enters
+  // a slot, and the entry behind a release is ready in the next clock. A passed path stays passed for
+  // its entry, because its tag can come round into the window again.
   assign required_tag0 = head_required[24:16];
   assign required_tag1 = head_required[15:7];
-  assign flush_offset = head_required[6:0] - flush_answered;
+  assign next_tag0 = next_required[24:16];
+  assign next_tag1 = next_required[15:7];
   assign flush_outstanding = flush_issued - flush_answered;
 
-  assign path0_ok = !head_required[25] || path0_sticky || passed0;
-  assign path1_ok = !head_required[26] || path1_sticky || passed1;
-  assign flush_ok = !head_required[27] || flush_offset >= flush_outstanding;
+  assign head_ok = (!head_required[25] || head_sticky0 || passed0)
+                && (!head_required[26] || head_sticky1 || passed1)
+                && (!head_required[27] || 7'(head_required[6:0] - flush_answered) >= flush_outstanding);
+  assign next_ok = (!next_required[25] || next_sticky0 || next_passed0)
+                && (!next_required[26] || next_sticky1 || next_passed1)
+                && (!next_required[27] || 7'(next_required[6:0] - flush_answered) >= flush_outstanding);
 
-  // A passed path stays passed for this head, because its tag can come round into the window again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      path0_sticky <= 1'b0;
-      path1_sticky <= 1'b0;
+      head_sticky0 <= 1'b0;
+      head_sticky1 <= 1'b0;
+      next_sticky0 <= 1'b0;
+      next_sticky1 <= 1'b0;
       release_ready <= 1'b0;
     end else begin
-      path0_sticky <= head_loaded && !release_take && (path0_sticky || passed0);
-      path1_sticky <= head_loaded && !release_take && (path1_sticky || passed1);
-      release_ready <= head_loaded && !release_take && path0_ok && path1_ok && flush_ok;
+      if (head_stays) begin
+        head_sticky0 <= head_sticky0 || passed0;
+        head_sticky1 <= head_sticky1 || passed1;
+        release_ready <= head_ok;
+      end else begin
+        head_sticky0 <= next_valid && (next_sticky0 || next_passed0);
+        head_sticky1 <= next_valid && (next_sticky1 || next_passed1);
+        release_ready <= next_valid && next_ok;
+      end
+      next_sticky0 <= next_valid && !next_load && head_stays && (next_sticky0 || next_passed0);
+      next_sticky1 <= next_valid && !next_load && head_stays && (next_sticky1 || next_passed1);
     end
   end
 

@@ -19,8 +19,10 @@ module coniston_tracker (
 
   // WATERMARK
   output logic [8:0]  watermark,
-  input  logic [8:0]  query_tag,
+  input  logic [8:0]  query_tag,         // head of the gate
   output logic        query_passed,      // query_tag lies outside watermark..tail
+  input  logic [8:0]  next_tag,          // entry behind the head
+  output logic        next_passed,
 
   // ERROR CAPTURE
   input  logic        capture_allow,     // no capture held or pending on either path, and path 0 not taking this cycle
@@ -63,6 +65,7 @@ module coniston_tracker (
   logic [255:0] set_bits;
   logic [255:0] clear_bits;
   logic [8:0]   query_offset;
+  logic [8:0]   next_offset;
   logic         reading;                 // error read on the macro this cycle
   logic [7:0]   read_tag;
   logic         landing;                 // error read data on read_data this cycle
@@ -200,6 +203,8 @@ module coniston_tracker (
   // PASSED QUERY
   assign query_offset = query_tag - watermark;
   assign query_passed = query_offset >= count;
+  assign next_offset = next_tag - watermark;
+  assign next_passed = next_offset >= count;
 
   // ERROR CAPTURE
   assign error_accept = accept && ack_err_q;
