@@ -273,8 +273,8 @@ transfer, so the engine may hold, change or withdraw a beat that has not been ta
 comes from a register and never depends on ``rx_valid`` in the same cycle.
 
 With nothing stalled, ``rx_ready`` stays high and a beat is taken every clock. When S3 is refused, S0
-to S3 hold. A beat that arrives while the pipeline holds is kept in a one-entry skid behind S0, and
-``rx_ready`` is low from the next edge until the skid has emptied. S3 is refused only for these
+to S3 hold. A beat that arrives while the pipeline holds goes into S0 if S0 is empty, and otherwise into a
+one-entry skid behind S0. ``rx_ready`` is low from the next edge until the skid has emptied. S3 is refused only for these
 reasons:
 
 - a host write whose path has no credit or no free tag, or whose path is blocked by an error read
@@ -285,7 +285,8 @@ reasons:
   full
 - a host write in a cycle given to a forced release (see Completion release)
 
-A class-table write also takes one cycle, as a bubble ahead of S1.
+A write of 1 to CLS_CMD also takes one cycle, as a bubble ahead of S1. Other writes to CLS_CMD take
+none.
 
 A beat taken at edge N is launched on the host port at edge N+4 at the earliest, so ``hst_valid`` is
 high after edge N+4 and the host controller samples it at N+5. The latency counts the launch edge
@@ -438,8 +439,9 @@ bit is clear. The bit of a tag is cleared when the tag is allocated. Any other a
 dropped and sets ERR_STICKY bit p. The two paths are independent, and each can take one
 acknowledgement per clock in any order.
 
-The watermark retires up to four consecutive acknowledged tags per clock. An accepted acknowledgement
-with ``hst_ack_err`` = 1 retires like any other. A dropped one is not captured or counted.
+The watermark retires up to four consecutive acknowledged tags per clock. An acknowledgement sampled
+at edge N is judged at N+1 and retires at edge N+2 at the earliest. An accepted acknowledgement with
+``hst_ack_err`` = 1 retires like any other. A dropped one is not captured or counted.
 
 The first accepted error acknowledgement while the capture is empty is captured. ERRCAP_STATUS takes its
 path and tag, and the tracker macro of that path is read in the next cycle for the write's folded domain
@@ -482,7 +484,7 @@ host write. S3 host writes are refused for one cycle, and the release takes the 
 these holds:
 
 - the gate holds 48 or more entries and a release is ready
-- a ready release has waited 256 clocks
+- a release is ready, and the head's conditions have held for 256 clocks
 
 So a ready release never waits more than 256 clocks for a slot.
 
@@ -521,7 +523,8 @@ samples ``csr_req`` high until ``csr_ack`` is seen high. ``csr_rdata`` holds whi
 and reads 0 after a write. Each request is performed once, unless a register reset cuts it short (see
 Resets). Reads have no side effects.
 
-While the core is out of reset, ``csr_ack`` rises at most four ``reg_clk`` edges after the edge that
+While the core is out of reset, with ``clk`` at 1.176 ns and ``reg_clk`` at 10 ns or slower,
+``csr_ack`` rises at most four ``reg_clk`` edges after the edge that
 first samples ``csr_req`` high, and falls at most four edges after the edge that first samples it low.
 
 Crossing
@@ -625,7 +628,8 @@ Notes on the map:
 - A class is programmed by writing CLS_INDEX and CLS_DATA0..3, then 1 to CLS_CMD. That write takes the
   class-table port for one cycle, and the valid bit is set in the same cycle.
 - A write to a counter clears it, whatever the data. The counters count events and stop at 0xFFFF.
-  CNT_INVALID_CLASS and CNT_DOMAIN_RANGE count when the beat issues at S3.
+  CNT_INVALID_CLASS and CNT_DOMAIN_RANGE count, and ERR_STICKY bits 3 and 4 are set, when the beat
+  issues at S3.
 - ERRCAP_DOMAIN, ERRCAP_ADDR and the path and tag of ERRCAP_STATUS read 0 while the valid bit is 0.
   Writing 1 to ERRCAP_STATUS bit 0 empties the capture.
 - The watermark is the oldest tag not yet retired, and the tail is the next tag to be given. Tags
