@@ -26,8 +26,10 @@
   "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "coniston_tb", "files": ["tb/coniston_ref.sv", "tb/coniston_tb.sv"], "inc": [], "data": [],
             "seconds": 40, "timescale": "1ns/1ps",
-            "plusargs": ["+test=workload", "+test=acks", "+test=ordering", "+test=stalls", "+test=release",
-                         "+test=errcap", "+test=core_reset", "+test=reg_reset", "+test=read_reset",
+            "plusargs": ["+test=workload", "+test=acks", "+test=ordering",
+                         "+test=stalls,device_restart,device_flush",
+                         "+test=release,release_burst,release_mix,stale_tag",
+                         "+test=errcap", "+test=core_reset", "+test=reg_reset", "+test=read_reset,read_edge",
                          "+test=registers", "+test=scan", "+test=domains"]},
   "spec": "doc/plan.rst",
   "model": "tb/coniston_ref.sv",

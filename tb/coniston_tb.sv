@@ -131,6 +131,17 @@ module coniston_tb;
   bit          reset_seen;
   longint      release_edge;    // first edge after core reset release
   longint      ready_edge;      // first edge after it that samples rx_ready high
+  string       run_name;        // the plusarg, one test or several joined by commas
+  string       test_list [$];
+
+  // EDGE LOGS AND MISSES
+  bit          log_edges;
+  longint      accept_edges [$];
+  longint      release_edges [$];   // launch edges of released completion entries
+  longint      accepted_total;
+  int          misses;
+  string       first_miss;
+  real         read_edge_phase_ns;
 
   // RANDOM NUMBERS
   longint unsigned random_state;
@@ -170,6 +181,15 @@ module coniston_tb;
       $display("BENCH PASS");
       $finish;
     end
+  endtask
+
+  // A missed figure is printed at once and fails the run at its end, so every check of a run reports.
+  task automatic miss(string message);
+    $display("MISS %s: %s (cycle %0d)", test, message, cycle);
+    if (misses == 0) begin
+      first_miss = {test, ": ", message};
+    end
+    misses++;
   endtask
 
   // RECEIVE SOURCE
@@ -222,6 +242,10 @@ module coniston_tb;
   int            credit_interval [2];
   longint        credit_next [2];
   int            credit_extra [2];
+  int            credit_delay_min [2];
+  int            credit_delay_max [2];  // below 0: credits follow credit_interval
+  longint        credit_due0 [$];
+  longint        credit_due1 [$];
   bit [511:0]    host_memory [bit [45:0]];
   longint        host_releases;
 
@@ -360,14 +384,19 @@ module coniston_tb;
       reset_seen = 1;
       release_edge = -1;
       ready_edge = -1;
-      if (rx_ready !== 1'b0) begin
-        fail("rx_ready high during core reset");
-      end
-      if (hst_valid !== 1'b0) begin
-        fail("hst_valid high during core reset");
-      end
-      if (dev_valid !== 1'b0) begin
-        fail("dev_valid high during core reset");
+
+      // A reset that falls in the time step of this edge races the gating of the outputs in zero-delay
+      // simulation, so they are judged from the next edge on.
+      if (rst_n_moved_ns != $realtime) begin
+        if (rx_ready !== 1'b0) begin
+          fail("rx_ready high during core reset");
+        end
+        if (hst_valid !== 1'b0) begin
+          fail("hst_valid high during core reset");
+        end
+        if (dev_valid !== 1'b0) begin
+          fail("dev_valid high during core reset");
+        end
       end
       dev_waiting = 0;
       return;
@@ -386,6 +415,10 @@ module coniston_tb;
       void'(model.accept(rx_queue[0].beat, cycle));
       void'(rx_queue.pop_front());
       rx_presenting = 0;
+      accepted_total++;
+      if (log_edges) begin
+        accept_edges.push_back(cycle);
+      end
       if (measure) begin
         if (measured_beats == 0) begin
           measure_first_ns = $realtime;
@@ -402,6 +435,9 @@ module coniston_tb;
         fail(problem);
       end
       host_receive();
+      if (hst_cmpl && log_edges) begin
+        release_edges.push_back(cycle - 1);
+      end
       if (!hst_cmpl && measure && latency > max_latency) begin
         max_latency = latency;
       end
@@ -464,6 +500,7 @@ module coniston_tb;
     pending_ack_t entry;
     bit [511:0]   line;
     bit [511:0]   mask;
+    longint       due;
     entry.path = hst_path;
     entry.tag = hst_tag;
     entry.seq = host_seq[hst_path];
@@ -489,7 +526,16 @@ module coniston_tb;
     seq_of_addr[hst_addr] = entry.seq;
     tag_of_addr[hst_addr] = hst_tag;
     host_seq[hst_path]++;
-    credit_owed[hst_path]++;
+    if (credit_delay_max[hst_path] >= 0) begin
+      due = cycle + random_range(credit_delay_min[hst_path], credit_delay_max[hst_path]);
+      if (hst_path) begin
+        credit_due1.push_back(due);
+      end else begin
+        credit_due0.push_back(due);
+      end
+    end else begin
+      credit_owed[hst_path]++;
+    end
     if (hst_cmpl) begin
       host_releases++;
     end
@@ -604,6 +650,8 @@ module coniston_tb;
       if (credit_extra[p] > 0) begin
         hst_credit[p] = 1;
         credit_extra[p]--;
+      end else if (take_due_credit(p)) begin
+        hst_credit[p] = 1;
       end else if (credit_owed[p] > 0 && credit_interval[p] >= 0 && cycle >= credit_next[p]) begin
         hst_credit[p] = 1;
         credit_owed[p]--;
@@ -621,6 +669,26 @@ module coniston_tb;
     end
   endtask
 
+  // One credit pulse per clock, for any write whose return is due
+  function automatic bit take_due_credit(int p);
+    if (p == 0) begin
+      foreach (credit_due0[i]) begin
+        if (credit_due0[i] <= cycle) begin
+          credit_due0.delete(i);
+          return 1;
+        end
+      end
+    end else begin
+      foreach (credit_due1[i]) begin
+        if (credit_due1[i] <= cycle) begin
+          credit_due1.delete(i);
+          return 1;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   // PARTNER RESET
   task automatic reset_partners();
     pending_acks.delete();
@@ -634,6 +702,8 @@ module coniston_tb;
     tag_of_addr.delete();
     flush_due.delete();
     flush_inject = 0;
+    credit_due0.delete();
+    credit_due1.delete();
     for (int p = 0; p < 2; p++) begin
       host_seq[p] = 0;
       credit_owed[p] = 0;
@@ -651,6 +721,10 @@ module coniston_tb;
     ack_lifo = 0;
     credit_interval[0] = 0;
     credit_interval[1] = 0;
+    credit_delay_min[0] = 0;
+    credit_delay_min[1] = 0;
+    credit_delay_max[0] = -1;
+    credit_delay_max[1] = -1;
     dev_ready_percent = 100;
     dev_stop = 0;
     flush_delay_min = 6;
@@ -965,7 +1039,8 @@ module coniston_tb;
         @(posedge clk);
         if (rx_queue.size() == 0 && !rx_presenting && model.idle() && pending_acks.size() == 0 &&
             inject0.size() == 0 && inject1.size() == 0 && credit_owed[0] == 0 && credit_owed[1] == 0 &&
-            flush_due.size() == 0 && flush_inject == 0 && credit_extra[0] == 0 && credit_extra[1] == 0) begin
+            flush_due.size() == 0 && flush_inject == 0 && credit_extra[0] == 0 && credit_extra[1] == 0 &&
+            credit_due0.size() == 0 && credit_due1.size() == 0) begin
           break;
         end
         if (cycle - start > limit) begin
@@ -2163,7 +2238,8 @@ module coniston_tb;
       longint start;
       start = cycle;
       while (!(rx_queue.size() == 0 && !rx_presenting && model.host_queue.size() == 0 &&
-               pending_acks.size() == held && credit_owed[0] == 0 && credit_owed[1] == 0)) begin
+               pending_acks.size() == held && credit_owed[0] == 0 && credit_owed[1] == 0 &&
+               credit_due0.size() == 0 && credit_due1.size() == 0)) begin
         @(posedge clk);
         if (cycle - start > limit) begin
           fail("traffic did not settle around the held acknowledgements");
@@ -2950,6 +3026,442 @@ module coniston_tb;
       clocks = int'(ready_edge - release_edge);
     endtask
 
+    // LATER TESTS OF A RUN
+    // A later test starts from both resets with a fresh model, as the first one does.
+    task automatic restart_run();
+      wait_cycles(20);
+      if (rx_queue.size() != 0 || rx_presenting || pending_acks.size() != 0 || !model.idle()) begin
+        fail("bench: traffic left over from the previous test");
+      end
+      reset_partners();
+      default_policies();
+      log_edges = 0;
+      accept_edges.delete();
+      release_edges.delete();
+      host_memory.delete();
+      device_memory.delete();
+      traffic_classes.delete();
+      foreach (domain_busy[d]) begin
+        domain_busy[d] = 0;
+        cq_pointer[d] = 0;
+        domain_class[d] = CLASS_ALLOC;
+      end
+      foreach (class_device[c]) begin
+        class_device[c] = 0;
+      end
+      csr_late_ns = 4.0;
+      csr_timed = 1;
+      start_run();
+    endtask
+
+    // Beats accepted and device transfers per clock over a window in which rx_valid stays high
+    task automatic measure_rates(int clocks, output real stream, output real device);
+      longint beats;
+      longint transfers;
+      beats = accepted_total;
+      transfers = device_transfers;
+      wait_cycles(clocks);
+      if (rx_queue.size() == 0) begin
+        fail("bench: the receive stream ran dry inside a measured window");
+      end
+      stream = real'(accepted_total - beats) / real'(clocks);
+      device = real'(device_transfers - transfers) / real'(clocks);
+    endtask
+
+    // BACK-TO-BACK COMPLETION ENTRIES
+    // An entry accepted at edge N issues from S3 into the gate at edge N+4, where a write would launch. The
+    // bound of 4 clocks from there to its release is the latency of a lone entry, checked at the end, which
+    // entry writes behind it must not change (Coniston-CIS interface, Where requests meet).
+    task automatic test_release_burst();
+      longint entered;
+      longint first;
+      longint last;
+      longint lone;
+      program_class(2, 0, 0, 16'h2222, 8);
+      wait_cycles(20);
+
+      // 40 entries of untouched domains on consecutive clocks
+      phase("40 completion entries on consecutive clocks");
+      log_edges = 1;
+      for (int d = 0; d < 40; d++) begin
+        send_cqe(d, 2, 4);
+      end
+      wait_released(40, 2000);
+      entered = accept_edges[0] + 4;
+      first = release_edges[0] - entered;
+      last = release_edges[39] - entered;
+      $display("40 entries accepted at edges %0d to %0d, the first in the gate at edge %0d",
+               accept_edges[0], accept_edges[39], entered);
+      $display("releases launched %0d to %0d clocks after that edge, one every %.2f clocks",
+               first, last, real'(last - first) / 39.0);
+      if (accept_edges[39] - accept_edges[0] != 39) begin
+        miss($sformatf("40 completion entries took %0d clocks to be accepted with the gate never full",
+                       accept_edges[39] - accept_edges[0] + 1));
+      end
+      if (first > 4) begin
+        miss($sformatf("first release launched %0d clocks after its entry entered the gate, expected at most 4", first));
+      end
+
+      // Each entry may leave the lone latency after it enters, and the burst as a whole 4 clocks more.
+      if (last > 39 + 4 + 4) begin
+        miss($sformatf("40th release launched %0d clocks after the first entry entered the gate, expected at most 47 (%.3f releases per clock)",
+                       last, 40.0 / real'(last - first + 1)));
+      end
+      wait_quiet();
+
+      // a lone entry
+      phase("lone completion entry");
+      accept_edges.delete();
+      release_edges.delete();
+      send_cqe(100, 2, 4);
+      wait_released(41, 200);
+      lone = release_edges[0] - (accept_edges[0] + 4);
+      $display("lone entry released %0d clocks after it entered the gate", lone);
+      if (lone > 4) begin
+        miss($sformatf("lone release launched %0d clocks after its entry entered the gate, expected at most 4", lone));
+      end
+      log_edges = 0;
+      drain_and_check();
+    endtask
+
+    // COMPLETIONS ON EVERY OTHER BEAT
+    // Each completion entry leaves the host slot that a release needs, so the stream keeps one beat per clock.
+    task automatic test_release_mix();
+      real stream;
+      real device;
+      program_class(1, 0, 1, 16'h1111, 0);
+      program_class(2, 0, 0, 16'h2222, 8);
+
+      // acknowledged 4 and credited 2 clocks after launch, as the partner sees a launch one edge later
+      ack_delay_min = 2;
+      ack_delay_max = 2;
+      for (int i = 0; i < 4600; i++) begin
+        if (i % 2 == 0) begin
+          send_write((i / 2) % 64, 1, data_base + 46'(i));
+        end else begin
+          send_cqe(64 + (i / 2) % 64, 2, 4);
+        end
+      end
+      wait_cycles(300);
+      measure_rates(4000, stream, device);
+      $display("writes and completion entries alternating: %.3f beats per clock (%.1f GB/s) over 4000 clocks, %0d entries waiting",
+               stream, stream * 64.0 / period_ns, model.gate.size());
+      if (stream < 0.99) begin
+        miss($sformatf("writes alternating with completion entries run at %.3f beats per clock (%.1f GB/s), expected at least 0.99",
+                       stream, stream * 64.0 / period_ns));
+      end
+      drain_and_check();
+    endtask
+
+    // HEAD JUDGED FROM ITS FIRST CLOCK
+    // Class 0 stays invalid, so its writes go to path 1. Each round leaves a domain's last path-1 tag
+    // outside an empty window with its index at the tail, then sends its completion entry and right behind it
+    // a write that takes that index again and is held. The entry must not wait for that write. In the first
+    // round nothing follows, so the lone latency of 4 clocks applies. In the second 400 writes follow on
+    // consecutive clocks and leave no free slot, so the bound adds the 256 clocks after which a ready release
+    // takes a forced slot, and 4 clocks for that slot.
+    task automatic test_stale_tag();
+      bit [45:0] first;
+      bit [45:0] held;
+      longint    entered;
+      longint    start;
+      int        count;
+      int        bound;
+      program_class(2, 0, 0, 16'h2222, 8);
+
+      // acknowledged 2 clocks after launch; credits come back 2 clocks after it, the earliest this partner can
+      ack_delay_min = 0;
+      ack_delay_max = 0;
+      for (int round = 0; round < 2; round++) begin
+        phase(round ? "stale path-1 tag under a stream of writes" : "stale path-1 tag with one write behind");
+        first = data_base + 46'h1_0000 * 46'(round + 1);
+        send_write(5 + round, 0, first);
+        for (int i = 0; i < 511; i++) begin
+          send_write(10 + i % 90, 0, first + 46'd1 + 46'(i));
+        end
+        wait_quiet();
+        check_register(REG_TRK1, "every path-1 tag retired");
+        if (seq_of_addr[first] + 512 != model.tail[1] || model.mark[1] != model.tail[1]) begin
+          fail("bench: the stored path-1 tag is not at the tail of an empty window");
+        end
+
+        // the entry and a held write that takes the stale tag's index
+        held = first + 46'h800;
+        hold_addr[held] = 1;
+        release_bound = 1000000;
+        log_edges = 1;
+        accept_edges.delete();
+        release_edges.delete();
+        count = int'(model.releases);
+        send_cqe(5 + round, 2, 4);
+        send_write(5 + round + 1, 0, held);
+        if (round == 1) begin
+          for (int i = 0; i < 399; i++) begin
+            send_write(20 + i % 60, 0, held + 46'd1 + 46'(i));
+          end
+        end
+        bound = round ? 4 + 256 + 4 : 4;
+        start = cycle;
+        while (model.releases == count && cycle - start < 320) begin
+          @(posedge clk);
+        end
+        entered = accept_edges[0] + 4;
+        if (accept_edges[1] != accept_edges[0] + 1 || !tag_of_addr.exists(held) ||
+            tag_of_addr[held] != 8'(seq_of_addr[first])) begin
+          fail("bench: the write behind the entry did not follow it or did not take the stale tag's index");
+        end
+        if (release_edges.size() == 0) begin
+          miss($sformatf("no release %0d clocks after the entry entered the gate with its path-1 tag %0d outside an empty window; the write that reused index %0d after it became head is still unacknowledged",
+                         cycle - entered, seq_of_addr[first] % 512, tag_of_addr[held]));
+        end else begin
+          $display("release launched %0d clocks after its entry entered the gate", release_edges[0] - entered);
+          if (release_edges[0] - entered > bound) begin
+            miss($sformatf("release launched %0d clocks after its entry entered the gate, expected at most %0d",
+                           release_edges[0] - entered, bound));
+          end
+        end
+        release_addr(held);
+        wait_released(count + 1, 2000);
+        log_edges = 0;
+        tight_release();
+        wait_quiet();
+      end
+      drain_and_check();
+    endtask
+
+    // DEVICE QUEUE AFTER A STALL
+    // Device writes on every other beat fill the queue while dev_ready is low, and the port may then present a
+    // beat on every clock, so the stream goes back to one beat per clock.
+    task automatic test_device_restart();
+      real       stream;
+      real       device;
+      bit [31:0] value;
+      longint    start;
+      program_class(1, 0, 1, 16'h1111, 0);
+      program_class(3, 1, 0, 16'h3333, 0, peer_base, 20);
+
+      // acknowledged within 20 and credited within 10 clocks of launch
+      ack_delay_min = 0;
+      ack_delay_max = 18;
+      credit_delay_max[0] = 8;
+      credit_delay_max[1] = 8;
+      for (int i = 0; i < 9800; i++) begin
+        if (i % 2 == 0) begin
+          send_write((i / 2) % 32, 3, data_base + 46'(i));
+        end else begin
+          send_write(32 + (i / 2) % 32, 1, data_base + 46'(i));
+        end
+      end
+      wait_cycles(200);
+      measure_rates(3000, stream, device);
+      $display("before the stall: %.3f beats and %.3f device transfers per clock over 3000 clocks", stream, device);
+      if (stream < 0.99) begin
+        miss($sformatf("device and host writes alternating run at %.3f beats per clock before any stall, expected at least 0.99", stream));
+      end
+
+      // dev_ready low for 300 clocks
+      dev_stop = 1;
+      start = cycle;
+      wait_cycles(240);
+      csr_read_register(REG_OCC, value);
+      if (value[14:8] != 7'd64 || dev_valid !== 1'b1) begin
+        fail($sformatf("bench: the device queue holds %0d entries behind dev_ready low, expected it full with a beat on the port",
+                       value[14:8]));
+      end
+      while (cycle - start < 300) begin
+        @(posedge clk);
+      end
+      dev_stop = 0;
+      measure_rates(6000, stream, device);
+      csr_read_register(REG_OCC, value);
+      $display("after the stall: %.3f beats and %.3f device transfers per clock over 6000 clocks, device queue at %0d",
+               stream, device, value[14:8]);
+      if (stream < 0.99) begin
+        miss($sformatf("after dev_ready returns the stream runs at %.3f beats per clock and the device port at %.3f over 6000 clocks, expected at least 0.99 beats",
+                       stream, device));
+      end
+      drain_and_check();
+    endtask
+
+    // FLUSH READS AT FULL RATE
+    // In each group of beats the last, in place of a host write, is the completion entry of the domain that made
+    // the group's device writes, so a flush read joins the device queue. A flush read carries no data.
+    task automatic test_device_flush();
+      int        spacing [3];
+      real       stream;
+      real       device;
+      bit [45:0] line;
+      program_class(1, 0, 1, 16'h1111, 0);
+      program_class(3, 1, 0, 16'h3333, 0, peer_base, 20);
+      ack_delay_min = 0;
+      ack_delay_max = 18;
+      credit_delay_max[0] = 8;
+      credit_delay_max[1] = 8;
+
+      // answered 4 clocks after the transfer
+      flush_delay_min = 3;
+      flush_delay_max = 3;
+      spacing = '{4, 8, 16};
+      foreach (spacing[s]) begin
+        phase($sformatf("completion entry every %0d beats", spacing[s]));
+        for (int g = 0; g < 3400 / spacing[s] + 1; g++) begin
+          for (int b = 0; b < spacing[s]; b++) begin
+            line = data_base + 46'h10_0000 * 46'(s) + 46'(g * spacing[s] + b);
+            if (b == spacing[s] - 1) begin
+              send_cqe(g % 32, 1, 4);
+            end else if (b % 2 == 0) begin
+              send_write(g % 32, 3, line);
+            end else begin
+              send_write(32 + g % 32, 1, line);
+            end
+          end
+        end
+        wait_cycles(200);
+        measure_rates(3000, stream, device);
+        $display("completion every %0d beats: %.3f beats and %.3f device transfers per clock over 3000 clocks",
+                 spacing[s], stream, device);
+        if (stream < 0.99) begin
+          miss($sformatf("with a completion and its flush read every %0d beats the stream runs at %.3f beats per clock and the device port at %.3f, expected at least 0.99 beats",
+                         spacing[s], stream, device));
+        end
+        wait_quiet();
+      end
+      drain_and_check();
+    endtask
+
+    // READ PERFORMED AT THE EDGE OF A CORE RESET
+    // Zero-delay simulation cannot give the acknowledge and read-data flops different views of the reset, so
+    // this test does not fail on the RTL. It sweeps the fall of rst_n across the clk edge at which a read of
+    // ERR_STICKY (24) is performed, with csr_rdata at 0 from a write before it, and accepts only the whole
+    // value, or 0 from a read performed after the reset.
+    task automatic test_read_edge();
+      int low;
+      int high;
+      int middle;
+      int half_ps;
+      int earlier;
+      int later;
+      bit performed;
+
+      // the perform edge, from resets half a clock after candidate edges
+      half_ps = int'(period_ns * 500.0);
+      read_edge_phase_ns = -1.0;
+      low = 0;
+      high = 40;
+      read_edge_probe(low, half_ps, performed);
+      if (performed) begin
+        fail("bench: a read was performed within one clock of its request");
+      end
+      read_edge_probe(high, half_ps, performed);
+      if (!performed) begin
+        fail("bench: a read was not performed within 40 clocks of its request");
+      end
+      while (high - low > 1) begin
+        middle = (low + high) / 2;
+        read_edge_probe(middle, half_ps, performed);
+        if (performed) begin
+          high = middle;
+        end else begin
+          low = middle;
+        end
+      end
+      $display("read performed at the clk edge %0d clocks after the first edge behind the request", high);
+
+      // the sweep
+      earlier = 0;
+      later = 0;
+      for (int offset = -200; offset <= 200; offset += 25) begin
+        read_edge_probe(high, offset, performed);
+        if (performed) begin
+          $display("rst_n falling %0d ps from the edge: read performed before the reset", offset);
+          earlier++;
+        end else begin
+          $display("rst_n falling %0d ps from the edge: read performed after the reset", offset);
+          later++;
+        end
+      end
+      $display("sweep: %0d reads performed before the reset, %0d after it", earlier, later);
+      if (earlier == 0 || later == 0) begin
+        fail("bench: the sweep of rst_n does not span the edge at which the read is performed");
+      end
+      program_standard_classes();
+      generate_traffic(200, 15, 8, 40, 4);
+      drain_and_check();
+    endtask
+
+    // One read of ERR_STICKY with rst_n falling offset_ps from the given clk edge, counted from the first edge
+    // after the request rises.
+    task automatic read_edge_probe(int edge_number, int offset_ps, output bit performed);
+      real       first_edge_ns;
+      real       target_ns;
+      real       release_ns;
+      bit [31:0] value;
+      bit        aborted;
+      int        ticket;
+
+      // ERR_STICKY at 24 (credit overflow and a spurious flush answer), then a write leaves csr_rdata at 0
+      credit_extra[0] = 1;
+      flush_inject = 1;
+      wait_cycles(10);
+      expect_register(REG_ERR_STICKY, 32'h24, 32'hFFFF_FFFF, "sticky value before the reset");
+      csr_write_register(REG_CLS_DATA0, 32'h0);
+
+      // the request, in the same phase against clk every time
+      align_register_edge();
+      ticket = csr_enqueue(0, REG_ERR_STICKY, '0);
+      wait (csr_started > ticket);
+      @(posedge clk);
+      first_edge_ns = $realtime;
+      if (read_edge_phase_ns < 0.0) begin
+        read_edge_phase_ns = first_edge_ns - csr_req_rise_ns;
+      end else if (first_edge_ns - csr_req_rise_ns > read_edge_phase_ns + 0.0005 ||
+                   first_edge_ns - csr_req_rise_ns < read_edge_phase_ns - 0.0005) begin
+        fail("bench: the register request moved against clk");
+      end
+      target_ns = first_edge_ns + real'(edge_number) * period_ns + real'(offset_ps) / 1000.0;
+      if (target_ns < $realtime) begin
+        fail("bench: reset time already past");
+      end
+      #(target_ns - $realtime);
+      rst_n_request = 0;
+      model.reset_core();
+      model.host_memory = host_memory;
+      model.device_memory = device_memory;
+      reset_partners();
+      repeat (40) @(posedge clk);
+      #(0.5 * period_ns);
+      rst_n_request = 1;
+      release_ns = $realtime;
+      csr_wait(ticket, value, aborted);
+      wait_cycles(8);
+
+      // the whole old value, or the reset value from a read performed after the reset
+      performed = value === 32'h24;
+      if (aborted) begin
+        fail("register read aborted by a core reset");
+      end else if (value === 32'h0) begin
+        if (csr_ack_rise_ns < release_ns) begin
+          miss($sformatf("read with rst_n falling %0d ps from edge %0d answered 0 during the core reset", offset_ps, edge_number));
+        end
+      end else if (!performed) begin
+        miss($sformatf("read with rst_n falling %0d ps from edge %0d answered %h, neither the whole value 24 nor 0 after the reset",
+                       offset_ps, edge_number, value));
+      end
+    endtask
+
+    // The clocks come back to one phase every 147 register clocks (1.47 us, 1,250 periods of clk), so a request
+    // that starts on such an edge meets clk the same way each time.
+    task automatic align_register_edge();
+      wait (csr_state == 0 && csr_queue.size() == 0);
+      forever begin
+        @(posedge reg_clk);
+        #1.0;
+        if ((reg_cycle + 1) % 147 == 0) begin
+          break;
+        end
+      end
+    endtask
+
   endclass
 
   // MAIN
@@ -2992,11 +3504,67 @@ module coniston_tb;
     end
     reset_partners();
     default_policies();
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
+    log_edges = 0;
+    accepted_total = 0;
+    misses = 0;
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
 
-    // each run draws its own numbers and address regions
+    // a run holds one test or several joined by commas, each from both resets
+    test = "";
+    for (int i = 0; i < run_name.len(); i++) begin
+      if (run_name[i] == ",") begin
+        test_list.push_back(test);
+        test = "";
+      end else begin
+        test = {test, run_name.substr(i, i)};
+      end
+    end
+    test_list.push_back(test);
+
+    steps = new;
+    foreach (test_list[t]) begin
+      choose_numbers(test_list[t]);
+      if (t == 0) begin
+        steps.start_run();
+      end else begin
+        steps.restart_run();
+      end
+      case (test)
+        "workload": steps.test_workload();
+        "acks": steps.test_acks();
+        "ordering": steps.test_ordering();
+        "stalls": steps.test_stalls();
+        "release": steps.test_release();
+        "errcap": steps.test_errcap();
+        "core_reset": steps.test_core_reset();
+        "reg_reset": steps.test_reg_reset();
+        "read_reset": steps.test_read_reset();
+        "registers": steps.test_registers();
+        "scan": steps.test_scan();
+        "domains": steps.test_domains();
+        "release_burst": steps.test_release_burst();
+        "release_mix": steps.test_release_mix();
+        "stale_tag": steps.test_stale_tag();
+        "device_restart": steps.test_device_restart();
+        "device_flush": steps.test_device_flush();
+        "read_edge": steps.test_read_edge();
+        default: fail("unknown test");
+      endcase
+      $display("cycle %0d: test %s ended", cycle, test);
+    end
+    test = run_name;
+    if (misses > 0) begin
+      fail($sformatf("%0d checks missed, the first in %s", misses, first_miss));
+    end
+    pass();
+  end
+
+  // Each test draws its own numbers and address regions, and has its own cycle budget.
+  task automatic choose_numbers(string name);
+    test = name;
+    random_state = 64'h9E37_79B9_7F4A_7C15;
     for (int i = 0; i < test.len(); i++) begin
       random_state = (random_state ^ 64'(test[i])) * 64'd1099511628211;
     end
@@ -3004,28 +3572,10 @@ module coniston_tb;
     cq_base = {1'b1, 21'(random32()), 24'h0};
     peer_base = {2'b01, 20'(random32()), 24'h0};
     case (test)
-      "workload": cycle_limit = 200000;
-      "registers": cycle_limit = 400000;
-      default: cycle_limit = 300000;
+      "workload": cycle_limit = cycle + 200000;
+      "registers": cycle_limit = cycle + 400000;
+      default: cycle_limit = cycle + 300000;
     endcase
-    steps = new;
-    steps.start_run();
-    case (test)
-      "workload": steps.test_workload();
-      "acks": steps.test_acks();
-      "ordering": steps.test_ordering();
-      "stalls": steps.test_stalls();
-      "release": steps.test_release();
-      "errcap": steps.test_errcap();
-      "core_reset": steps.test_core_reset();
-      "reg_reset": steps.test_reg_reset();
-      "read_reset": steps.test_read_reset();
-      "registers": steps.test_registers();
-      "scan": steps.test_scan();
-      "domains": steps.test_domains();
-      default: fail("unknown test");
-    endcase
-    pass();
-  end
+  endtask
 
 endmodule
