@@ -478,6 +478,20 @@ including the domain's last tag at acceptance, has been acknowledged, and after 
 been answered. Entries leave strictly in arrival order. An entry whose domain touched nothing is
 ready as soon as it is the head.
 
+The gate judges the head and the entry behind it in every clock, each from the clock after it reaches
+that place. An entry that enters an empty gate at edge E is judged from E, and the entry behind a
+release is ready in the clock after that release, so releases can leave on consecutive clocks. A head
+whose conditions come to hold is launched at the earliest:
+
+- four edges after the edge that samples its last acknowledgement (judged one edge after sampling,
+  retired one edge later, ready at the next)
+- three edges after the edge that samples its flush answer
+- two edges after the edge at which it enters an empty gate
+
+An entry that arrives while both the head and the entry behind it wait is kept in the entry macros and
+moves up in a cycle without an entry write, so while entries arrive on every clock such a queue drains
+at one entry in two clocks at best.
+
 A release is ready when the head's conditions hold, path 0 has a credit and a free tag, and no error
 read blocks path 0 in that cycle. A ready release is launched in the first cycle in which S3 launches no
 host write. S3 host writes are refused for one cycle, and the release takes the slot, when either of
@@ -496,8 +510,13 @@ unchanged until the transfer. The device partner may hold ``dev_ready`` low for 
 raise it with or without ``dev_valid``.
 
 Device writes and flush reads leave in the order in which S3 issued them. The device queue holds 64
-entries, flush reads included. The port may present beats in consecutive cycles, while S3 takes a
-device write at most every other cycle.
+entries, flush reads included, and up to three more beats on their way out: two in staging registers
+and one in the output register, 67 in all. The port may present beats in consecutive cycles, while S3
+takes a device write at most every other cycle. A beat issued at S3 edge N is presented after edge N+2
+at the earliest. While ``dev_ready`` stays high the port presents one beat per clock as long as the
+queue holds beats, except that a device write cannot be fetched in a cycle in which S3 enqueues another
+device write. Flush reads need no fetch cycle, so with device writes arriving every other cycle the
+port keeps up with them and with any flush reads between them.
 
 A flush read has ``dev_flush`` = 1, ``dev_addr`` = 0 and ``dev_be`` = 0, and ``dev_data`` is not
 defined. The partner answers each flush read with one ``dev_flush_done`` pulse after every earlier
@@ -635,8 +654,8 @@ Notes on the map:
 - The watermark is the oldest tag not yet retired, and the tail is the next tag to be given. Tags
   outstanding are tail minus watermark, modulo 512.
 - OCC counts entries accepted and not yet launched on their port. For the device queue, a beat counts as
-  launched once it is presented in the output register, so a beat waiting there for ``dev_ready`` is not
-  counted. FLUSH counts flush reads enqueued and accepted answers.
+  launched once it is fetched from the queue's 64 slots, so the field reads at most 64, and the beats in
+  the staging registers and the output register are not counted. FLUSH counts flush reads enqueued and accepted answers.
 
 Resets
 ======
@@ -716,7 +735,9 @@ Where requests meet
    * - Credit return and a write of the same path at one edge
      - Both are counted. Overflow is judged after both.
    * - Entry write against release read in the gate's entry macros
-     - No effect at the ports. The head is read ahead in a cycle without an entry write, so both go on.
+     - No effect at the ports while releases keep pace, since an entry written behind a waiting head or
+       an empty gate goes straight to a front register. An entry kept in the macros is read in a cycle
+       without an entry write.
    * - Error read against a release
      - The error read blocks every path-0 tag allocation in its cycle, so the release waits one cycle.
    * - Error read against an S3 write of its path

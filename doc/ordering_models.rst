@@ -382,8 +382,11 @@ The message model leaves out:
   single-port macros
 - a domain's last tag after it retires, which the model drops as if the path were untouched. In the
   design, a completion whose domain's last write on a path retired more than 512 issues earlier copies a
-  tag that can lie inside the window again and waits for the path's outstanding writes. We found this by
-  reasoning. It costs latency only and stays within the wait bound.
+  tag that can lie inside the window again. The gate judges an entry from the clock after it reaches
+  the head or the place behind it, so a stale tag is seen outside the window before a later write can
+  take its index. An entry still kept in the entry macros is not judged, and when its tag comes round
+  before it moves up it waits for writes issued before it became head. We found this by reasoning. It
+  costs latency only and stays within the wait bound.
 - the timing of retirement (all acknowledged tags retire in one step), of a flush read at the device (it
   is answered when taken) and of the capture read
 - a second domain on path 1 and the device, and a second path-1 tag

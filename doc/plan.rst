@@ -85,7 +85,16 @@ Device path
 The device queue holds 64 entries. Address, byte enables and the flush flag of each entry are flops.
 The data sits in two 64x256 macros, one per half line, written and read together. Being single-port,
 they alternate write and read cycles, which is why S3 takes a device write at most every other cycle.
-A flush entry writes no data. An output register drives the ``dev_`` port. A flush read counts as
+A flush entry writes no data. An output register drives the ``dev_`` port.
+
+An entry is fetched from the queue in order, with a macro read for a device write and without one for a
+flush read, and leaves its slot at the fetch, its sideband registered beside the read. Fetched entries
+wait in two staging registers in front of the output register, which takes the oldest in any cycle in
+which it is empty or sending. An entry is fetched only while a staging register is sure to be free for
+it whatever ``dev_ready`` does, that is, while at most one of the two staging registers and the read in
+flight is taken. So fetches go on every clock while beats leave, and a full queue frees a slot for the
+next device write in the cycle after each fetch. The queue holds 67 beats in all: 64 in its slots, two
+in the staging registers and one in the output register. A flush read counts as
 outstanding from its transfer on the port, so an answer to a flush read still in the queue is
 dropped as spurious.
 
@@ -97,10 +106,23 @@ touched 3, tags 2 x 9, flush sequence 7) in the 64x28 macro. The line address, s
 domain and 4-bit quarter mask of each entry are flops beside them. The domain goes with the release into
 the path-0 tracker macro.
 
-The head CQE is read ahead into a 512-bit register in any cycle without an entry write, so the
-single-port macros never serve a write and a release in one cycle. The release is sent from that
-register on path 0 with its own tag and credit. Once a path of the head has passed, a sticky bit keeps
-it passed, so a head that waits through more than 512 issues cannot see its tag come round again.
+Every entry is written to the macros. The head and the entry behind it are also held in two front
+registers of 615 bits (CQE, required watermarks and sideband). They fill in order from the entry
+behind the head, from the macro outputs, or straight from the entry written in that cycle when nothing
+older waits in the macros and a front register is free. The single-port macros read an entry only in a
+cycle without an entry write and while a front register is sure to be free for it. Completion entries
+written on consecutive clocks therefore bypass the macros while releases keep pace, and the macros are
+read only for entries that queued behind a waiting head. Those move up only in cycles without an entry
+write, so while entries keep arriving on every clock a queue in the macros drains at one entry in two
+clocks at best.
+
+Both front registers are judged in every clock. Each tracker has a second query port for the entry
+behind the head, so that entry is ready in the clock after a release and releases can leave on
+consecutive clocks. An entry is judged from the clock after it enters a front register, so a stale tag
+is seen outside the window before a later write can take its index. The release is sent from the head
+register on path 0 with its own tag and credit. Once a path of an entry in a front register has passed,
+a sticky bit keeps it passed, so a head that waits through more than 512 issues cannot see its tag come
+round again.
 
 A release takes a host slot that S3 leaves empty. Every device beat and completion entry leaves one, so
 releases keep pace with completions. S3 gives a slot up only when the gate is nearly full or a ready
