@@ -18,6 +18,10 @@ stood, and each was fixed. Rows D1 to D6 come from the design work since. A benc
 plusarg (``test=NAME``), a model property by its name in *Ordering models*, and a CI step by its
 Makefile target.
 
+Rows D23 to D27 come from faults found in the laid-out design: the gate's and device queue's rates, the
+head's judging, the register read at a core reset and the floorplan check. The rebuilt gate and device
+queue then had a review of their own (rows from D28).
+
 Rows D18 to D22 come from a review of the clock tree of run g1 (*Coniston-CIS design plan*, clk tree),
 worked through on its tree-step database (placement estimates, clock wires on M5) and its global-route
 database (global-route parasitics), at SS and FF and, in sessions of their own, at TT. They are open
@@ -439,3 +443,59 @@ until the fix is made and the run named beside it has passed.
        synchronizer to the gate copies, in place of the repair chains. Registering the force a cycle
        later needs the reset proof of R6 first.
      - Run g1 (pending): sign-off ``slack`` (setup at SS).
+   * - D23
+     - Completion entries written on consecutive clocks keep the single-port entry macros from ever
+       reading the head, and each release is a serial chain of read, macro output, head load,
+       registered ready and take: four clocks, five with an entry write in it. With 40 completion
+       entries of class 2 on consecutive clocks the first release left 43 clocks after the first entry
+       entered the gate, then one in four. Host writes alternating with completion entries ran at
+       0.400 beats per clock (21.8 GB/s).
+     - Blocks the throughput
+     - The head and the entry behind it are held in two front registers, which fill straight from the
+       entry written in a cycle when nothing older waits in the macros. Both are judged in every
+       clock, with a second query port on each tracker, so releases leave on consecutive clocks
+       (03d0035).
+     - ``test=release_burst``: the first release 2 clocks after its entry entered, then one per clock.
+       ``test=release_mix``: 1.000 beats per clock (54.4 GB/s). Both failed on the earlier RTL (43
+       clocks, 0.255 releases per clock; 0.400 beats per clock).
+   * - D24
+     - The head was judged only while its register was loaded, two clocks after it entered an empty
+       gate. A completion whose domain's path-1 tag 0 had retired 512 issues earlier entered an empty
+       window, and the next path-1 write took index 0 again one edge later. The head then waited for
+       that write's acknowledgement, issued after it became head (no release in 314 clocks).
+     - Costs latency; every later completion waits behind it
+     - Every entry is judged from the clock after it enters a front register, before a later write
+       can take its tag's index (03d0035). An entry still kept in the macros is judged once it moves
+       up, and waits at most for writes issued before that (*Ordering models*).
+     - ``test=stale_tag``: released 2 clocks after entering with one write held, 257 clocks with a
+       write on every clock (the forced slot). Failed on the earlier RTL (314 and 315 clocks).
+   * - D25
+     - A device-queue fetch waited for the previous capture, flush reads included, so at most one entry
+       in two clocks reached the output register. With the queue full, a capture freed a slot, S3
+       pushed into it the next cycle, and that push kept the next data entry from being fetched: one
+       entry in three clocks. After a 300-clock stall the stream stayed at 0.666 beats per clock, and
+       with a flush read every fourth beat it ran at 0.510.
+     - Blocks the throughput
+     - An entry leaves its slot when it is fetched, with its sideband registered beside the read, and
+       waits in one of two staging registers in front of the output register. Fetches go on every
+       clock while beats leave, and flush reads need no read (03d0035).
+     - ``test=device_restart``: 0.999 beats per clock after the stall (device port 0.500).
+       ``test=device_flush``: 1.000 beats per clock with a completion every 4, 8 and 16 beats. Both
+       failed on the earlier RTL.
+   * - D26
+     - A read of ERR_STICKY (0x24) is performed at edge E while the core reset synchronizer's output,
+       cleared asynchronously by ``rst_n``, falls inside E's setup and hold window. ``ack_core`` and the
+       32 read-data flops, which only the register reset clears, loaded with the enable
+       ``perform && reset_n``, and each could take it differently: the master could see 0x20 or 0x04
+       with a normal acknowledge.
+     - Blocks function (a wrong read acknowledged)
+     - The read data loads on ``perform`` alone, and only ``ack_core`` takes the core reset (03d0035).
+       The read at E captures registers that the core reset changes at E at the earliest, unless the
+       reset was already low at the edge before E. It is low then at E too, so the read is not
+       acknowledged and is performed again after the reset. The one flop that sees the reset edge in
+       its window settles to either answer, and both are whole.
+     - Reasoning above. ``test=read_edge`` sweeps ``rst_n`` from -200 to +200 ps around E: every read
+       is answered with its whole value before the reset or performed after it. A zero-delay
+       simulation gives every flop the same view of the reset, so this test also passes on the
+       earlier RTL; a copy whose acknowledge and bit 5 load without the reset term fails it. The
+       sign-off's crossing check does not judge reset-domain crossings.
