@@ -281,8 +281,8 @@ reasons:
   (see Acknowledgements)
 - a device write while the device queue is full, or in the S3 cycle right after another device write
   (a flush read does not count)
-- a completion entry while the gate is full, or while it needs a flush read and the device queue is
-  full
+- a completion entry while the gate is full, while it needs a flush read and the device queue is
+  full, or in a cycle given to a read of the gate's entry macros (see Completion release)
 - a host write in a cycle given to a forced release (see Completion release)
 
 A write of 1 to CLS_CMD also takes one cycle, as a bubble ahead of S1. Other writes to CLS_CMD take
@@ -469,7 +469,7 @@ read's sequence number.
 The head entry is released when every one of these holds:
 
 - for each touched host path, the stored tag lies outside that path's outstanding window, or has been
-  seen outside it while this entry was the head
+  seen outside it while this entry was the head or the entry behind it
 - when touched[2] is set, its flush read has been answered
 - every earlier entry has been released
 
@@ -488,9 +488,11 @@ whose conditions come to hold is launched at the earliest:
 - three edges after the edge that samples its flush answer
 - two edges after the edge at which it enters an empty gate
 
-An entry that arrives while both the head and the entry behind it wait is kept in the entry macros and
-moves up in a cycle without an entry write, so while entries arrive on every clock such a queue drains
-at one entry in two clocks at best.
+An entry that arrives while both the head and the entry behind it wait, or while an entry kept in the
+macros moves up, is kept in the entry macros. Such an entry moves up in a cycle without an entry write.
+In any cycle in which the macros hold an entry and a front register is free for it, S3 refuses a
+completion entry, so the queue in the macros moves up at least one entry in two clocks while
+completion entries arrive on every clock, and it empties once other beats come between them.
 
 A release is ready when the head's conditions hold, path 0 has a credit and a free tag, and no error
 read blocks path 0 in that cycle. A ready release is launched in the first cycle in which S3 launches no
@@ -653,9 +655,9 @@ Notes on the map:
   Writing 1 to ERRCAP_STATUS bit 0 empties the capture.
 - The watermark is the oldest tag not yet retired, and the tail is the next tag to be given. Tags
   outstanding are tail minus watermark, modulo 512.
-- OCC counts entries accepted and not yet launched on their port. For the device queue, a beat counts as
-  launched once it is fetched from the queue's 64 slots, so the field reads at most 64, and the beats in
-  the staging registers and the output register are not counted. FLUSH counts flush reads enqueued and accepted answers.
+- OCC counts entries accepted and not yet launched on their port. For the device queue it counts the
+  entries in the queue's 64 slots. A beat leaves them when it is fetched for the port, so up to three
+  beats in the staging registers and the output register are not counted. FLUSH counts flush reads enqueued and accepted answers.
 
 Resets
 ======
@@ -736,8 +738,8 @@ Where requests meet
      - Both are counted. Overflow is judged after both.
    * - Entry write against release read in the gate's entry macros
      - No effect at the ports while releases keep pace, since an entry written behind a waiting head or
-       an empty gate goes straight to a front register. An entry kept in the macros is read in a cycle
-       without an entry write.
+       into an empty gate goes straight to a front register. While entries are kept in the macros, S3
+       refuses a completion entry in each cycle given to their read.
    * - Error read against a release
      - The error read blocks every path-0 tag allocation in its cycle, so the release waits one cycle.
    * - Error read against an S3 write of its path

@@ -287,7 +287,8 @@ port).
 - A released completion entry takes a path-0 tag and is tracked like any write, but it does not touch the
   domain state, and no later completion waits for it.
 - A passed bit of the head is set in any clock in which its required tag lies outside the window, is held
-  until the head is released, and starts clear for the next head.
+  until the head is released, and starts clear for the next head. The design also sets and holds it
+  while the entry waits directly behind the head, where the tag has retired just as surely.
 - An entry waits on a path at most until every write issued on that path before it became head has
   retired. It can wait that long even when its own write retired much earlier, because a tag more than
   512 issues old can lie inside the window again. The bench's reference model must accept a release that

@@ -113,10 +113,11 @@ older waits in the macros and a front register is free. The single-port macros r
 cycle without an entry write and while a front register is sure to be free for it. Completion entries
 written on consecutive clocks therefore bypass the macros while releases keep pace, and the macros are
 read only for entries that queued behind a waiting head. Those move up only in cycles without an entry
-write, so while entries keep arriving on every clock a queue in the macros drains at one entry in two
-clocks at best.
+write. The gate flags, from a register, every cycle in which the macros hold an entry and a front
+register is free for it, and S3 then refuses a completion entry, so a queue in the macros moves up at
+least one entry in two clocks while completion entries arrive on every clock.
 
-Both front registers are judged in every clock. Each tracker has a second query port for the entry
+Both front registers are judged in every clock, and a sticky passed bit is kept in either. Each tracker has a second query port for the entry
 behind the head, so that entry is ready in the clock after a release and releases can leave on
 consecutive clocks. An entry is judged from the clock after it enters a front register, so a stale tag
 is seen outside the window before a later write can take its index. The release is sent from the head

@@ -145,6 +145,7 @@ module coniston #(
   // COMPLETION GATE
   logic               gate_space;
   logic               gate_force_slot;
+  logic               gate_read_first;
   logic               enqueue;
   logic [511:0]       enqueue_data;
   logic [63:0]        enqueue_be;
@@ -376,6 +377,7 @@ module coniston #(
     .allocate_address1   (allocate_address1),
     .gate_space          (gate_space),
     .gate_force_slot     (gate_force_slot),
+    .gate_read_first     (gate_read_first),
     .release_ready       (release_ready),
     .release_line        (release_address[24:0]),
     .release_domain      (release_domain),
@@ -531,6 +533,7 @@ module coniston #(
     .release_stag    (release_stag),
     .release_domain  (release_domain),
     .force_slot      (gate_force_slot),
+    .read_first      (gate_read_first),
     .occupancy       (gate_occupancy)
   );
 

@@ -50,9 +50,10 @@ module coniston_devq (
   logic [ITEM-1:0] pending_item;
   logic            flush_done_q;
   logic [6:0]      flush_sent;
-  logic [6:0]      occupancy_up;
-  logic [6:0]      occupancy_down;
-  logic [6:0]      occupancy_next;
+  logic [6:0]      slots;                 // entries in the queue slots, not yet fetched
+  logic [6:0]      slots_up;
+  logic [6:0]      slots_down;
+  logic [6:0]      slots_next;
   logic            flush_outstanding;
 
   // STAGING AND OUTPUT
@@ -115,7 +116,7 @@ module coniston_devq (
   end
 
   assign fetch_flush = fetch_side[0];
-  assign fetch = occupancy != 7'd0 && (fetch_flush || !data_push)
+  assign fetch = slots != 7'd0 && (fetch_flush || !data_push)
               && 2'(first_valid) + 2'(second_valid) + 2'(fetch_pending) < 2'd2;
   assign ram_enable = data_push || (fetch && !fetch_flush);
   assign ram_address = data_push ? write_index : fetch_index;
@@ -150,14 +151,14 @@ module coniston_devq (
 
   // POINTERS AND OCCUPANCY
   // Both counts are prepared from the flop, so only the push selects between them
-  assign occupancy_up = occupancy + 7'd1;
-  assign occupancy_down = occupancy - 7'd1;
+  assign slots_up = slots + 7'd1;
+  assign slots_down = slots - 7'd1;
 
   always_comb begin
     case ({push, fetch})
-      2'b10: occupancy_next = occupancy_up;
-      2'b01: occupancy_next = occupancy_down;
-      default: occupancy_next = occupancy;
+      2'b10: slots_next = slots_up;
+      2'b01: slots_next = slots_down;
+      default: slots_next = slots;
     endcase
   end
 
@@ -166,7 +167,7 @@ module coniston_devq (
       write_index <= '0;
       fetch_index <= '0;
       fetch_select <= 64'd1;
-      occupancy <= '0;
+      slots <= '0;
       fetch_pending <= 1'b0;
       data_pushed <= 1'b0;
     end else begin
@@ -177,13 +178,14 @@ module coniston_devq (
         fetch_index <= fetch_index + 6'd1;
         fetch_select <= {fetch_select[62:0], fetch_select[63]};
       end
-      occupancy <= occupancy_next;
+      slots <= slots_next;
       fetch_pending <= fetch;
       data_pushed <= data_push;
     end
   end
 
-  assign space = !occupancy[6];
+  assign space = !slots[6];
+  assign occupancy = slots;
   assign rate_ok = !data_pushed;
 
   // STAGING REGISTERS

@@ -39,6 +39,7 @@ module coniston_gate (
   output logic [15:0]  release_stag,
   output logic [8:0]   release_domain,
   output logic         force_slot,       // refuse S3 for one cycle to give the ready release a slot
+  output logic         read_first,       // refuse a completion entry at S3 so the macros can read
   output logic [6:0]   occupancy
 );
 
@@ -52,6 +53,9 @@ module coniston_gate (
   logic            reading;               // macro read of the entry at fetch_index this cycle
   logic            read_pending;          // that entry on the macro outputs this cycle
   logic            bypass;                // entry written this cycle goes straight to a front slot
+  logic [6:0]      stored_next;
+  logic            head_valid_next;
+  logic            next_valid_next;
   logic            ram_enable;
   logic [5:0]      ram_address;
   logic [3:0]      quarter_full;
@@ -153,7 +157,9 @@ module coniston_gate (
 
   // ENTRY MEMORIES
   // Every entry is written to the macros. The single port reads an entry that missed the front slots
-  // only in a cycle without an entry write, and only when a front slot will be free for it.
+  // only in a cycle without an entry write, and only when a front slot will be free for it. When such a
+  // read has waited behind an entry write, read_first refuses the next completion entry at S3, so a
+  // queue in the macros moves up even while entries are written on every clock.
   assign reading = !enqueue && stored != 7'd0 && 2'(head_valid) + 2'(next_valid) + 2'(read_pending) < 2'd2;
   assign ram_enable = enqueue || reading;
   assign ram_address = enqueue ? write_index : fetch_index;
@@ -194,7 +200,8 @@ module coniston_gate (
   assign read_slot = {data_high, data_low, required_read, read_side};
 
   assign head_stays = head_valid && !release_take;
-  assign bypass = enqueue && stored == 7'd0 && 2'(head_stays) + 2'(next_valid) + 2'(read_pending) < 2'd2;
+  // A bypass waits while a read lands, so the next slot's data select comes from flops alone
+  assign bypass = enqueue && stored == 7'd0 && !read_pending && !(head_stays && next_valid);
   assign head_load = !head_stays && (next_valid || read_pending || bypass);
   assign next_load = (head_stays || next_valid) ? (read_pending || bypass) && !(head_stays && next_valid)
                                                 : read_pending && bypass;
@@ -209,14 +216,7 @@ module coniston_gate (
     end
   end
 
-  // The next slot takes the macro outputs unless the head or the next slot took them this cycle
-  always_comb begin
-    if (read_pending && (head_stays || next_valid)) begin
-      next_slot_next = read_slot;
-    end else begin
-      next_slot_next = enqueue_slot;
-    end
-  end
+  assign next_slot_next = read_pending ? read_slot : enqueue_slot;
 
   coniston_clock_gate u_head_clock_gate (
     .clk         (clk),
@@ -282,12 +282,17 @@ module coniston_gate (
     endcase
   end
 
+  assign stored_next = stored + 7'(enqueue && !bypass) - 7'(reading);
+  assign head_valid_next = head_stays || next_valid || read_pending || bypass;
+  assign next_valid_next = 3'(head_stays) + 3'(next_valid) + 3'(read_pending) + 3'(bypass) >= 3'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
       fetch_index <= '0;
       fetch_select <= 64'd1;
       stored <= '0;
+      read_first <= 1'b0;
       occupancy <= '0;
       crowded <= 1'b0;
       space <= 1'b1;
@@ -302,17 +307,14 @@ module coniston_gate (
         fetch_index <= fetch_index + 6'd1;
         fetch_select <= {fetch_select[62:0], fetch_select[63]};
       end
-      if (enqueue && !bypass) begin
-        stored <= stored + 7'd1;
-      end else if (reading) begin
-        stored <= stored - 7'd1;
-      end
+      stored <= stored_next;
+      read_first <= enqueue && stored_next != 7'd0 && 2'(head_valid_next) + 2'(next_valid_next) + 2'(reading) < 2'd2;
       occupancy <= occupancy_next;
       crowded <= crowded_next;
       space <= space_next;
       read_pending <= reading;
-      head_valid <= head_stays || next_valid || read_pending || bypass;
-      next_valid <= 3'(head_stays) + 3'(next_valid) + 3'(read_pending) + 3'(bypass) >= 3'd2;
+      head_valid <= head_valid_next;
+      next_valid <= next_valid_next;
     end
   end
 

@@ -57,6 +57,7 @@ module coniston_issue #(
   // COMPLETION GATE
   input  logic         gate_space,
   input  logic         gate_force_slot,
+  input  logic         gate_read_first,
   input  logic         release_ready,
   input  logic [24:0]  release_line,            // release_address[24:0]
   input  logic [8:0]   release_domain,
@@ -166,7 +167,7 @@ module coniston_issue #(
   assign host_go = path_ok[s3_path] && !(gate_force_slot && path_ok[0]);
   assign device_go = devq_space && devq_rate_ok;
   assign needs_flush = s3_touched[2];
-  assign completion_go = gate_space && (devq_space || !needs_flush);
+  assign completion_go = gate_space && !gate_read_first && (devq_space || !needs_flush);
 
   assign refuse = s3_valid && ((s3_host && !host_go) || (s3_device && !device_go) || (s3_completion && !completion_go));
   assign advance = !refuse;
