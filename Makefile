@@ -17,7 +17,7 @@ VERILOG_FILES ?= $(RTL_FILES)
 
 .NOTPARALLEL:
 .PHONY: all synth floorplan place place-global cts grt route eco final gds cell-list cell-list-test \
-	cell-list-synth cell-list-final check-placed check-placed-test check-floorplan check-floorplan-test xcheck xcheck-test xcheck-synth xcheck-final mutant-proof mutant-proof-test scan-shift scan-shift-test picture paths views model signoff ci clean drop-estimate views-check views-check-test clock-groups clock-cells clock-cells-test FORCE
+	cell-list-synth cell-list-final check-placed check-placed-test check-floorplan check-floorplan-final check-floorplan-test xcheck xcheck-test xcheck-synth xcheck-final mutant-proof mutant-proof-test scan-shift scan-shift-test picture paths views model signoff ci clean drop-estimate views-check views-check-test clock-groups clock-cells clock-cells-test FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -303,24 +303,37 @@ check-placed-test: $(STAMPS)/place-global.done
 		$(REPORTS)/check_placed_damaged.txt
 
 # FLOORPLAN CHECK
-CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CHECK_DATABASE=3_3_place_gp.odb
+CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
 
 check-floorplan: $(STAMPS)/place-global.done
 	rm -f $(REPORTS)/check_floorplan.txt
-	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan CHECK_REPORT=$(REPORTS)/check_floorplan.txt
+	$(CHECK_FLOORPLAN) CHECK_DATABASE=3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan \
+		CHECK_REPORT=$(REPORTS)/check_floorplan.txt
 	cat $(REPORTS)/check_floorplan.txt
 	grep -q "^CHECK PASS" $(REPORTS)/check_floorplan.txt
 
-# A misplaced pin and a mirrored macro must both be found.
+# The routed block again, where the signal wires and the final supply straps are in.
+check-floorplan-final: $(STAMPS)/final.done
+	rm -f $(REPORTS)/check_floorplan_final.txt
+	$(CHECK_FLOORPLAN) CHECK_DATABASE=6_final.odb CHECK_ROUTED=1 RUN_LOG_NAME_STEM=check_floorplan_final \
+		CHECK_REPORT=$(REPORTS)/check_floorplan_final.txt
+	cat $(REPORTS)/check_floorplan_final.txt
+	grep -q "^CHECK PASS" $(REPORTS)/check_floorplan_final.txt
+
+# A misplaced pin, a mirrored macro and a cell, pin, strap and wires in the notch must all be found.
 check-floorplan-test: $(STAMPS)/place-global.done
 	rm -f $(REPORTS)/check_floorplan_case.txt
 	# The case must fail, so the run's exit status is ignored and its report is read instead.
-	-$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_case CHECK_REPORT=$(REPORTS)/check_floorplan_case.txt \
-		CHECK_CASE=$(CURDIR)/tests/cases/floorplan_misplaced.tcl
+	-$(CHECK_FLOORPLAN) CHECK_DATABASE=3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan_case \
+		CHECK_REPORT=$(REPORTS)/check_floorplan_case.txt CHECK_CASE=$(CURDIR)/tests/cases/floorplan_misplaced.tcl
 	cat $(REPORTS)/check_floorplan_case.txt
 	grep -q "^CHECK FAIL" $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL pins: hst_data\[0\] is on the west edge" $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL macros: .* is MY, not R0" $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: instance notch_probe " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: pin shape hst_data\[300\] on M5 " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: supply shape VDD on M9 " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: 3 of 5 signal wire shapes reach into it$$" $(REPORTS)/check_floorplan_case.txt
 
 # OWN SIMULATIONS
 # Four-state reset check on the RTL and netlists, and the scan shift through every chain.
@@ -480,6 +493,7 @@ signoff: gds
 	@status=0; \
 	signoff run signoff/coniston.toml -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory cell-list-final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory xcheck-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \

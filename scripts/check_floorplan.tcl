@@ -1,11 +1,24 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(CHECK_DATABASE)
-
-set block [ord::get_db_block]
 set report [open $::env(CHECK_REPORT) w]
 set failed {}
+
+# DATABASE
+set database $::env(RESULTS_DIR)/$::env(CHECK_DATABASE)
+if {[catch {read_db $database} message]} {
+  set block "NULL"
+} else {
+  set block [ord::get_db_block]
+  set message "it holds no block"
+}
+if {$block eq "NULL"} {
+  puts $report "FAIL database: cannot read $database ($message)"
+  puts $report "CHECK FAIL database"
+  close $report
+  exit 1
+}
+puts $report "database: $database"
 
 proc finding {check text} {
   global report failed
@@ -76,10 +89,11 @@ if {[llength $corners] != 6 || $notch_x == [$die xMax]} {
 }
 set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
 
-# Whether a box reaches into the notch's inside.
+# Whether a box {x0 y0 x1 y1} reaches into the notch's inside.
 proc in_notch {box} {
   lassign $::notch left bottom right top
-  expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}
+  lassign $box x0 y0 x1 y1
+  expr {$x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top}
 }
 
 # Gap between two boxes, zero where they touch or overlap.
@@ -139,29 +153,220 @@ if {$start < 51 || $start > 55 || $total > 65} {
 }
 
 # LEGALITY
-# Global placement leaves cells over macros and the notch edge until they are legalized, so cells are
-# judged against keep-outs only on a legal placement. On a globally placed database that is said.
+# Global placement leaves cells over the macros until they are legalized, so cells are held to the
+# macro halos only on a legal placement. On a globally placed database that is said.
 set legal [expr {![catch {check_placement} message]}]
 if {!$legal} {
-  puts $report "SKIP cells: the placement is not legal yet, so cells are not held to the notch and the macros"
+  puts $report "SKIP cells: the placement is not legal yet, so cells are not held to the macro halos"
 }
 
 # NOTCH
-# Nothing of the block may reach into the controller's notch: rows, cells, pins, wires or power.
-set intruders {}
-foreach row [$block getRows] {
-  if {[in_notch [$row getBBox]]} { lappend intruders "row [$row getName]" }
+# Nothing of the block may reach into the controller's notch on any layer: rows, instances by their
+# placed boxes, pin shapes, supply shapes and signal wire shapes. A cell box that global placement
+# leaves across the notch edge fails too, since the database holds no other position for it.
+proc thousands {value} {
+  regsub -all {\d(?=(\d{3})+$)} $value {&,}
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} { continue }
-  if {([[$inst getMaster] isBlock] || $legal) && [in_notch [$inst getBBox]]} {
-    lappend intruders "instance [$inst getName]"
+
+# Layer boxes of a via, placed where its outline is.
+proc via_boxes {via rect} {
+  set outline [$via getBBox]
+  set dx [expr {[lindex $rect 0] - [$outline xMin]}]
+  set dy [expr {[lindex $rect 1] - [$outline yMin]}]
+  lmap box [$via getBoxes] {
+    list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+      [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
   }
 }
-if {[llength $intruders]} {
-  finding notch "[llength $intruders] objects reach into the notch: [lrange $intruders 0 4]"
+
+# A via whose outline reaches into the notch is judged layer by layer.
+proc test_shape {kind owner layer via rect} {
+  global tested layers inside
+  dict incr tested $kind
+  if {$via eq "NULL"} {
+    dict set layers $kind $layer 1
+    set boxes [list [list $layer {*}$rect]]
+  } else {
+    dict set layers $kind [[$via getBottomLayer] getName] 1
+    dict set layers $kind [[$via getTopLayer] getName] 1
+    set boxes [expr {[in_notch $rect] ? [via_boxes $via $rect] : {}}]
+  }
+  foreach box $boxes {
+    lassign $box box_layer x0 y0 x1 y1
+    if {[in_notch [list $x0 $y0 $x1 $y1]]} {
+      dict lappend inside $kind "$owner on $box_layer at ([um $x0], [um $y0])"
+      return
+    }
+  }
+}
+
+# Pin and special wire boxes.
+proc test_box {kind owner box} {
+  if {![$box isVia]} {
+    test_shape $kind $owner [[$box getTechLayer] getName] NULL [corners_of $box]
+    return
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getBlockVia] }
+  if {$via eq "NULL"} { error "a via of $owner has no definition" }
+  test_shape $kind $owner "" $via [corners_of $box]
+}
+
+set tested [dict create rows 0 instances 0 pins 0 supply 0 signal 0]
+set layers [dict create]
+set inside [dict create]
+set unreadable {}
+
+# Rows
+if {[catch {
+  foreach row [$block getRows] {
+    dict incr tested rows
+    if {[in_notch [corners_of [$row getBBox]]]} {
+      dict lappend inside rows [$row getName]
+    }
+  }
+} message]} { lappend unreadable "rows ($message)" }
+
+# Instances
+set unplaced 0
+if {[catch {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      incr unplaced
+      continue
+    }
+    dict incr tested instances
+    set box [$inst getBBox]
+    if {[in_notch [corners_of $box]]} {
+      dict lappend inside instances "[$inst getName] ([[$inst getMaster] getName]) at ([um [$box xMin]], [um [$box yMin]])"
+    }
+  }
+} message]} { lappend unreadable "instances ($message)" }
+
+# Pin shapes, VDD and VSS included
+set pin_count 0
+if {[catch {
+  foreach bterm [$block getBTerms] {
+    incr pin_count
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        test_box pins [$bterm getName] $box
+      }
+    }
+  }
+} message]} { lappend unreadable "pin shapes ($message)" }
+
+# Special wires of every net
+if {[catch {
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        test_box supply [$net getName] $box
+      }
+    }
+  }
+} message]} { lappend unreadable "supply shapes ($message)" }
+
+# Signal wires
+# The path iterator passes over patches (RECT), and the decoder's patch offsets cannot be read from
+# Tcl. They are taken from the wire's own data instead, where opcode 14 holds the first of four
+# offsets from the last point. The two counts of patches must agree, so a change of encoding fails.
+set routed 0
+if {[catch {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    incr routed
+    set name [$net getName]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia]} {
+          test_shape signal $name [[$shape getTechLayer] getName] NULL [corners_of $shape]
+          continue
+        }
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        if {$via eq "NULL"} { error "a via of $name has no definition" }
+        test_shape signal $name "" $via [corners_of $shape]
+      }
+    }
+
+    set patches {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $::odb::dbWireDecoder_RECT} {
+        lappend patches [list [[$decoder getLayer] getName] {*}[$decoder getPoint]]
+      }
+    }
+    if {[llength $patches] == 0} { continue }
+    set offsets {}
+    for {set i 0} {$i < [$wire length]} {incr i} {
+      if {([$wire getOpcode $i] & 0x1f) == 14} {
+        lappend offsets [lmap j {0 1 2 3} { $wire getData [expr {$i + $j}] }]
+      }
+    }
+    if {[llength $offsets] != [llength $patches]} {
+      error "$name has [llength $patches] patches by the decoder and [llength $offsets] in its data"
+    }
+    foreach patch $patches offset $offsets {
+      lassign $patch layer x y
+      lassign $offset dx0 dy0 dx1 dy1
+      test_shape signal $name $layer NULL [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] \
+        [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+    }
+  }
+} message]} { lappend unreadable "signal wires ($message)" }
+
+# Findings
+proc layer_list {kind} {
+  global layers
+  if {![dict exists $layers $kind]} { return "" }
+  return " on [join [lsort -dictionary [dict keys [dict get $layers $kind]]] /]"
+}
+
+set summary "[thousands [dict get $tested rows]] rows, [thousands [dict get $tested instances]] instances"
+if {$unplaced} {
+  append summary " ($unplaced unplaced, not tested)"
+}
+append summary ", [thousands [dict get $tested pins]] shapes of [thousands $pin_count] pins[layer_list pins]"
+append summary ", [thousands [dict get $tested supply]] supply shapes[layer_list supply]"
+if {$routed} {
+  append summary " and [thousands [dict get $tested signal]] signal wire shapes of [thousands $routed] nets[layer_list signal] tested"
 } else {
-  note notch "no row, instance, pin, wire or supply shape in it"
+  append summary " and 0 signal wire shapes tested (the database holds no signal routing)"
+}
+
+foreach kind_text $unreadable {
+  finding notch "cannot read $kind_text"
+}
+# The final database must hold the routing, or its wires would pass untested.
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1" && !$routed} {
+  finding notch "the database should be routed but holds no signal wire, so wires were not tested"
+}
+set names {rows {rows row} instances {instances instance} pins {"pin shapes" "pin shape"}
+  supply {"supply shapes" "supply shape"} signal {"signal wire shapes" "signal wire shape"}}
+dict for {kind text} $names {
+  if {![dict exists $inside $kind]} { continue }
+  lassign $text plural singular
+  set found [dict get $inside $kind]
+  finding notch "[thousands [llength $found]] of [thousands [dict get $tested $kind]] $plural reach into it"
+  foreach object [lrange $found 0 19] {
+    finding notch "$singular $object"
+  }
+  if {[llength $found] > 20} {
+    finding notch "and [thousands [expr {[llength $found] - 20}]] more $plural"
+  }
+}
+if {"notch" in $failed} {
+  puts $report "notch: $summary"
+} else {
+  note notch "$summary; none inside"
 }
 
 # MACROS

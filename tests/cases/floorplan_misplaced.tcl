@@ -22,3 +22,54 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# One of each kind in the notch: a buffer, a second shape on a host pin, the end of a VDD strap, a
+# signal wire with a via, and the patch of another wire whose segment and via stay outside. The check
+# must find the buffer, the pin shape, the strap and three of the five wire shapes.
+source [file join [file dirname [info script]] .. .. flow outline.tcl]
+lassign [notch_box] notch_left notch_bottom
+set tech [[$block getDataBase] getTech]
+set um [ord::microns_to_dbu 1]
+
+# Buffer
+set cell [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R] notch_probe]
+$cell setLocation [expr {$notch_left + 20 * $um}] [expr {$notch_bottom + 20 * $um}]
+$cell setPlacementStatus PLACED
+
+# Second pin shape
+set pin [lindex [[$block findBTerm {hst_data[300]}] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+odb::dbBox_create $pin [$box getTechLayer] [$box xMin] $notch_bottom [$box xMax] [expr {$notch_bottom + $um}]
+
+# Strap end
+set m9 [$tech findLayer M9]
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach strap [$swire getWires] {
+    if {![$strap isVia] && [$strap getTechLayer] eq $m9 && [$strap yMin] > $notch_bottom && [$strap xMax] <= $notch_left} {
+      odb::dbSBox_create $swire $m9 [expr {[$strap xMax] - $um}] [$strap yMin] [expr {[$strap xMax] + 5 * $um}] [$strap yMax] STRIPE
+      break
+    }
+  }
+}
+
+# Wire with a via, and a patch
+set m4 [$tech findLayer M4]
+foreach via [$tech getVias] {
+  if {[$via getBottomLayer] eq $m4} { set via45 $via }
+}
+set encoder [odb::dbWireEncoder]
+set y [expr {$notch_bottom + 20 * $um}]
+$encoder begin [odb::dbWire_create [[$block findBTerm {hst_data[301]}] getNet]]
+$encoder newPath $m4 ROUTED
+$encoder addPoint [expr {$notch_left - 5 * $um}] $y
+$encoder addPoint [expr {$notch_left + 5 * $um}] $y
+$encoder addTechVia $via45
+$encoder end
+set y [expr {$notch_bottom + 30 * $um}]
+$encoder begin [odb::dbWire_create [[$block findBTerm {hst_data[302]}] getNet]]
+$encoder newPath $m4 ROUTED
+$encoder addPoint [expr {$notch_left - 10 * $um}] $y
+$encoder addPoint [expr {$notch_left - 5 * $um}] $y
+$encoder addTechVia $via45
+$encoder addRect [expr {6 * $um}] 0 [expr {7 * $um}] [expr {$um / 2}]
+$encoder end
