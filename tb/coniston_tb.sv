@@ -138,6 +138,8 @@ module coniston_tb;
   bit          log_edges;
   longint      accept_edges [$];
   longint      release_edges [$];   // launch edges of released completion entries
+  int          watch_tag0;          // path-0 tag whose acknowledgement is logged, -1 for none
+  longint      watch_ack_edge;      // edge that sampled it
   longint      accepted_total;
   int          misses;
   string       first_miss;
@@ -474,6 +476,10 @@ module coniston_tb;
     for (int p = 0; p < 2; p++) begin
       if (hst_ack_valid[p]) begin
         void'(model.ack(p[0], hst_ack_tag[8*p +: 8], hst_ack_err[p]));
+        if (p == 0 && watch_tag0 >= 0 && hst_ack_tag[7:0] == 8'(watch_tag0)) begin
+          watch_ack_edge = cycle;
+          watch_tag0 = -1;
+        end
       end
       if (hst_credit[p]) begin
         void'(model.credit(p[0]));
@@ -3036,6 +3042,7 @@ module coniston_tb;
       reset_partners();
       default_policies();
       log_edges = 0;
+      watch_tag0 = -1;
       accept_edges.delete();
       release_edges.delete();
       host_memory.delete();
@@ -3222,6 +3229,150 @@ module coniston_tb;
         end
         release_addr(held);
         wait_released(count + 1, 2000);
+        log_edges = 0;
+        tight_release();
+        wait_quiet();
+      end
+      drain_and_check();
+    endtask
+
+    // ONE HELD ACKNOWLEDGEMENT AHEAD OF A COMPLETION STREAM
+    // A path-0 write of domain 0 is held about 25 clocks after it reaches the host, with its domain's entry and
+    // 300 entries of untouched domains behind it. Those that arrive while the head waits queue in the entry
+    // macros, which must keep moving up while entries arrive on every clock, and must cost the stream nothing
+    // once host writes come between the entries. The first round sends the entries on consecutive clocks, the
+    // second alternates them with path-0 writes of other domains, acknowledged 4 clocks after launch.
+    task automatic test_release_hiccup();
+      bit [45:0] held;
+      longint    acked;
+      longint    start;
+      longint    first;
+      int        taken;
+      longint    gap;
+      longint    widest;
+      int        widest_after;
+      int        count;
+      int        bound;
+      real       rate;
+      real       stream;
+      real       device;
+      program_class(1, 0, 1, 16'h1111, 0);
+      program_class(2, 0, 0, 16'h2222, 8);
+      wait_cycles(20);
+
+      // A head whose last acknowledgement is sampled at edge N launches at N+4 at the earliest (Coniston-CIS
+      // interface, Completion release), and 3 clocks more allow for a host slot and a path-0 credit.
+      bound = 4 + 3;
+
+      for (int round = 0; round < 2; round++) begin
+        phase(round ? "held path-0 write, its entry, then 300 entries alternating with path-0 writes" :
+                      "held path-0 write, its entry, then 300 entries on consecutive clocks");
+        if (round == 1) begin
+          ack_delay_min = 2;
+          ack_delay_max = 2;
+        end
+        held = data_base + 46'h1_0000 * 46'(round + 1);
+        hold_addr[held] = 1;
+        release_bound = 1000000;
+        log_edges = 1;
+        accept_edges.delete();
+        release_edges.delete();
+        count = int'(model.releases);
+        send_write(0, 1, held);
+        send_cqe(0, 2, 4);
+        for (int i = 0; i < 300; i++) begin
+          if (round == 1) begin
+            send_write(64 + i % 64, 1, held + 46'd1 + 46'(i));
+            send_cqe(1 + i % 63, 2, 4);
+          end else begin
+            send_cqe(1 + i % 120, 2, 4);
+          end
+        end
+        wait_transferred(held, 100);
+        wait_cycles(25);
+        watch_tag0 = int'(tag_of_addr[held]);
+        watch_ack_edge = -1;
+        release_addr(held);
+
+        // first release after the acknowledgement
+        start = cycle;
+        while (watch_ack_edge < 0 || release_edges.size() == 0) begin
+          @(posedge clk);
+          if (cycle - start > 300) begin
+            break;
+          end
+        end
+        if (watch_ack_edge < 0) begin
+          fail("bench: the held acknowledgement was not given");
+        end
+        acked = watch_ack_edge;
+        taken = 0;
+        foreach (accept_edges[i]) begin
+          if (accept_edges[i] <= acked) begin
+            taken++;
+          end
+        end
+        if (taken != acked - accept_edges[0] + 1) begin
+          miss($sformatf("round %0d: %0d beats accepted in the %0d clocks from the first beat to the held acknowledgement, with the gate far from full and both front entries waiting",
+                         round, taken, acked - accept_edges[0] + 1));
+        end
+        if (release_edges.size() == 0) begin
+          miss($sformatf("round %0d: no release within 300 clocks of the held acknowledgement at edge %0d", round, acked));
+        end else begin
+          first = release_edges[0] - acked;
+          $display("round %0d: held acknowledgement sampled at edge %0d with %0d beats accepted, first release launched %0d clocks later",
+                   round, acked, taken, first);
+          if (first > bound) begin
+            miss($sformatf("round %0d: first release launched %0d clocks after the held acknowledgement was sampled, expected at most %0d",
+                           round, first, bound));
+          end
+        end
+
+        if (round == 0) begin
+          // pace of the backlog
+          wait_released(count + 301, 2000);
+          widest = 0;
+          widest_after = 0;
+          for (int i = 1; i < 301; i++) begin
+            gap = release_edges[i] - release_edges[i - 1];
+            if (gap > widest) begin
+              widest = gap;
+              widest_after = i - 1;
+            end
+          end
+          rate = 300.0 / real'(release_edges[300] - release_edges[0]);
+          $display("round 0: 301 releases from edge %0d to %0d, %.3f per clock, widest gap %0d clocks after release %0d; last entry accepted at edge %0d",
+                   release_edges[0], release_edges[300], rate, widest, widest_after, accept_edges[301]);
+          if (widest > 4) begin
+            miss($sformatf("%0d clocks between releases %0d and %0d with entries waiting, expected at most 4",
+                           widest, widest_after, widest_after + 1));
+          end
+          if (rate < 0.49) begin
+            miss($sformatf("301 releases after the held acknowledgement leave at %.3f per clock, expected at least 0.49", rate));
+          end
+        end else begin
+          // Every host slot is taken at this rate, so the entries of the hold stay in the gate until the stream
+          // ends. The window starts once those kept in the macros have had 100 clocks to move up.
+          while (cycle - acked < 100) begin
+            @(posedge clk);
+          end
+          taken = 0;
+          foreach (accept_edges[i]) begin
+            if (accept_edges[i] > acked) begin
+              taken++;
+            end
+          end
+          $display("round 1: %0d beats accepted in the 100 clocks after the acknowledgement, %0d entries waiting",
+                   taken, model.gate.size());
+          measure_rates(400, stream, device);
+          $display("round 1: %.3f beats per clock (%.1f GB/s) over the next 400 clocks, %0d entries waiting",
+                   stream, stream * 64.0 / period_ns, model.gate.size());
+          if (stream < 0.99) begin
+            miss($sformatf("after the held acknowledgement, writes alternating with completion entries run at %.3f beats per clock over 400 clocks, expected at least 0.99",
+                           stream));
+          end
+          wait_released(count + 301, 2000);
+        end
         log_edges = 0;
         tight_release();
         wait_quiet();
@@ -3505,6 +3656,7 @@ module coniston_tb;
     reset_partners();
     default_policies();
     log_edges = 0;
+    watch_tag0 = -1;
     accepted_total = 0;
     misses = 0;
     if (!$value$plusargs("test=%s", run_name)) begin
@@ -3547,6 +3699,7 @@ module coniston_tb;
         "release_burst": steps.test_release_burst();
         "release_mix": steps.test_release_mix();
         "stale_tag": steps.test_stale_tag();
+        "release_hiccup": steps.test_release_hiccup();
         "device_restart": steps.test_device_restart();
         "device_flush": steps.test_device_flush();
         "read_edge": steps.test_read_edge();
