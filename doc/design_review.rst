@@ -20,7 +20,7 @@ Makefile target.
 
 Rows D23 to D27 come from faults found in the laid-out design: the gate's and device queue's rates, the
 head's judging, the register read at a core reset and the floorplan check. The rebuilt gate and device
-queue then had a review of their own (rows from D28).
+queue then had a review of their own (rows D28 to D30).
 
 Rows D18 to D22 come from a review of the clock tree of run g1 (*Coniston-CIS design plan*, clk tree),
 worked through on its tree-step database (placement estimates, clock wires on M5) and its global-route
@@ -499,3 +499,41 @@ until the fix is made and the run named beside it has passed.
        simulation gives every flop the same view of the reset, so this test also passes on the
        earlier RTL; a copy whose acknowledge and bit 5 load without the reset term fails it. The
        sign-off's crossing check does not judge reset-domain crossings.
+   * - D27
+     - The floorplan check printed that the notch held no row, instance, pin, wire or supply shape, but
+       tested rows, and instances only when they were macros or the placement was legal. CI runs it on
+       the global placement, which is never legal, so standard cells were skipped, and pins, signal
+       wires and supply shapes (the M8 and M9 straps beside the notch edges) were never tested. No
+       routed or final database was checked.
+     - Check weaker than it claims
+     - The check tests every instance, pin shape, supply shape and signal wire shape against the notch,
+       and reports the count of each kind it tested. ``make signoff`` runs it on the final database
+       (``check-floorplan-final``).
+     - ``check-floorplan-test``: a cell, a pin shape, a VDD strap end and two signal wires put into the
+       notch are each found.
+   * - D28
+     - One missed release slot inside a burst of completion entries on consecutive clocks sent the next
+       entry to the entry macros (both front registers full). With an entry written on every clock the
+       macros were never read again until the gate was full: no release for 61 clocks, then two
+       releases in six clocks and one beat in three at the receive port.
+     - Costs rate
+     - The gate flags, from a register, a read that waited behind an entry write with a front register
+       free, and S3 refuses the next completion entry (3e96fdd). The queue in the macros moves up at one
+       entry in two clocks at least, and costs no stream beat once other beats come between completions.
+     - ``test=release_hiccup``: with entries on every clock, releases at 0.500 per clock and no gap over
+       3 clocks; with host writes between them, 1.000 beats per clock. On 03d0035 it failed (37 clocks
+       between two releases, 0.345 releases per clock).
+   * - D29
+     - The device queue's OCC field and its capacity in *Coniston-CIS interface* no longer matched the
+       queue with staging registers: with ``dev_ready`` low and three writes pushed, OCC read 0 while
+       three beats were held, and 67 beats are taken before S3 refuses.
+     - Documentation
+     - The interface states that OCC counts the 64 slots and that the queue holds 67 beats in all, two
+       in staging registers and one in the output register.
+     - The review's device-queue bench (67 held at most, no order or data error).
+   * - D30
+     - The release rule said a passed tag counts once seen outside the window while the entry was the
+       head, but the gate also keeps a pass won while the entry waits behind the head.
+     - Documentation
+     - The interface's release rule and the ordering-model note name both places.
+     - The review's gate unit bench (no release before its tags passed, over three seeds).

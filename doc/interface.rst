@@ -492,7 +492,8 @@ An entry that arrives while both the head and the entry behind it wait, or while
 macros moves up, is kept in the entry macros. Such an entry moves up in a cycle without an entry write.
 In any cycle in which the macros hold an entry and a front register is free for it, S3 refuses a
 completion entry, so the queue in the macros moves up at least one entry in two clocks while
-completion entries arrive on every clock, and it empties once other beats come between them.
+completion entries arrive on every clock. When other beats come between completion entries, the reads
+take their cycles and the stream runs at one beat per clock, while entries may stay in the macros.
 
 A release is ready when the head's conditions hold, path 0 has a credit and a free tag, and no error
 read blocks path 0 in that cycle. A ready release is launched in the first cycle in which S3 launches no
