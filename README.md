@@ -15,27 +15,54 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 
 ## Status
 
-**Release 1.0 signed off; release 1.1 in progress** (section below; run g1 ran the flow of commit
-a5b78dc, whose later commits change documents only). Release 1.0: run f5 (run record "Release run: make signoff from a clean checkout") is
-`make signoff NUM_CORES=10 SYNTH_CORES=10` on a clean clone of commit 73d02a3 with an empty build
-folder, in one invocation: synthesis to GDS with the ECO stage (three passes), the full sign-off
-and the project's scripts. It ended with status 0 after 5 h 43 min: **SIGNOFF PASS** on
-`coniston` (28 checks passed, `signoff/pending` empty), and the cell-list report, the four-state
-check, the scan shift of all 16 chains, the views check at every corner, its failing case and
-the clock-group report all pass. The release sign-off (`--release`) on f5's database then ended
-**SIGNOFF PASS** with 29 checks, the lock comparison included. Figures below are from f5 unless a
-row names another run.
+**Not signed off at this commit.** Release 1.0 was signed off at commit 73d02a3 (run f5, section
+Release 1.0). Since then the RTL has been repaired for five faults found in the laid-out design: the
+completion gate's release rate, the head's judging clock, the device queue's rate, the register read
+at a core reset and the floorplan check (section "Gate and device-queue repair"). The repaired RTL
+(commit 3e96fdd; later commits change tests, documents and check scripts only) is being laid out in
+run r2, `make signoff NUM_CORES=10 SYNTH_CORES=10` on a clean clone with an empty build folder, with
+the flow of release 1.1's clock tree. Until r2's sign-off, no sign-off covers the current RTL; the
+figures of the Release 1.0 section describe 73d02a3.
 
-CI: `.ci/run` on clean clones of 7103a49 and of 645b01f (release 1.1's work so far) passed 15 of 15
-steps, in 21.1 and 23.9 minutes, with `CI_CORES=3` and `CI_SIGNOFF_JOBS=2` beside run g1's 12-thread
-ECO route. Before that,
-on a clean clone of 9938991 (release 1.0's flow with its documents) passed 14 of 14
-steps in 996 s (16.6 minutes), alone on this machine; a clean checkout of 0089d59 passed in 803 s
-(13.4 minutes). Global placement is most of it.
+CI: `.ci/run` on clean clones of 7103a49 and of 645b01f passed 15 of 15 steps, in 21.1 and 23.9
+minutes, with `CI_CORES=3` and `CI_SIGNOFF_JOBS=2`. It has not yet run on the repaired RTL.
 
-## Release 1.1 (in progress)
+## Gate and device-queue repair (run r2)
 
-Release 1.1 keeps 1.0 signed off and takes back the area, power and run time of its clock tree (design
+The gate now holds the head and the entry behind it in two front registers that fill straight from
+the entry written in a cycle when nothing older waits in the entry macros, and judges both in every
+clock (a second query port on each tracker). The device queue fetches into two staging registers in
+front of the output register and frees a slot at each fetch. The register port's read data loads on
+`perform` alone, and only the acknowledge takes the core reset. The design plan (Completion release,
+Device path) and *Coniston-CIS interface* (Completion release, Device port) give the figures, and
+review rows D23 to D30 the failing cases.
+
+Bench figures below are from the sign-off's bench on the RTL of 3e96fdd with the bench of this
+commit (`signoff run signoff/coniston.toml --only design,bench`: 14 of 14 and 16 of 16 items pass,
+`bench_rx_gbps` 54.42, latency 4 cycles). Each new test failed on the RTL before the repair, except
+`read_edge` (below).
+
+| case | test | before the repair (RTL of 926ce2e) | now |
+|---|---|---|---|
+| 40 completion entries on consecutive clocks | `release_burst` | first release 43 clocks after the first entry entered, then 0.255 per clock | first after 2 clocks, then 1.00 per clock |
+| host writes alternating with completion entries | `release_mix` | 0.400 beats per clock (21.8 GB/s) | 1.000 (54.4 GB/s) |
+| completion with a stale path-1 tag, the index taken again one edge later | `stale_tag` | no release in 314 clocks | released after 2 clocks (257 with a write on every clock, by the forced slot) |
+| device writes every other beat, 300-clock `dev_ready` stall | `device_restart` | 0.666 beats per clock after the stall | 0.999, device port 0.500 |
+| a flush read every 4, 8 or 16 beats | `device_flush` | 0.510, 0.655, 0.720 beats per clock | 1.000 at each |
+| `rst_n` swept -200 to +200 ps around the edge of a register read | `read_edge` | passes (zero-delay simulation cannot show the fault) | passes: 9 reads whole before the reset, 8 performed after it |
+| one held acknowledgement ahead of 300 completion entries (review row D28) | `release_hiccup` | 37 clocks between two releases, 0.345 releases per clock (03d0035) | 0.500 per clock, no gap over 3 clocks; 1.000 beats per clock with host writes between |
+
+Coverage 100% of lines and branches; mutants 100% of 30 and 90% of 20 in the control draw, with two
+survivors: 97 (the message-end mutant, proved equivalent by `make mutant-proof`) and 104 (the reset of
+the gate's `read_first` stuck off, in the logic that the S3 refusal reads; equivalent at the ports by
+reasoning, since S3 is in reset while it differs). Sign-off coverage and mutants on 3e96fdd.
+
+Layout (run r2): in progress. Synthesis gives 71,691 cells (61,833 before the repair): the two front
+registers and two staging registers add about 2,600 flops and their selects.
+
+## Release 1.1 (stopped)
+
+Release 1.1 was to take back the area, power and run time of 1.0's clock tree (design
 notes, clocking, clk tree). Every register now hangs on one leaf driver, a gate copy or an ungated leaf
 buffer sized to its group, and the tree builder balances only the leaf drivers under one H-tree from a
 BUFx24 at the `clk` pin. Run g1 (run record "Clock tree 1.1: leaf drivers under one balanced tree")
@@ -136,11 +163,19 @@ among its sign-off checks.
 
 Open:
 
-- Release 1.1 (above): run g1 stopped in its second ECO pass (fixed); g1b's sign-off fails on 11 data
-  slews; its hold-buffer
-  count (3,484 after the ECO stage's first pass) misses the target of 3,000, and the clean-checkout
-  run, its time and the release sign-off are still to come. Review rows D18 to D22 stay open until
-  the run named beside each has passed.
+- The repaired RTL (3e96fdd) is not yet laid out and signed off: run r2 is in progress. Until it
+  ends, timing, power and every layout figure of the repaired design are unknown.
+- `read_edge` cannot fail in a zero-delay simulation, so the register read at a core reset (review
+  row D26) rests on the reasoning in that row; the sign-off's crossing check does not judge
+  reset-domain crossings.
+- Mutant 104 (the reset of the gate's `read_first` stuck off) survives the control draw; it is
+  equivalent at the ports by reasoning, and no proof of it has run yet.
+- A queue in the gate's entry macros drains only when the stream leaves cycles free: with completion
+  entries on every clock it moves up one entry in two clocks (single-port macros), and with other
+  beats between them it stays while the stream runs at one beat per clock.
+- Release 1.1 (stopped, above): g1b's sign-off failed on 11 data slews and one clock pin; its
+  hold-buffer count (3,484 after the ECO stage's first pass) missed the target of 3,000. Review rows
+  D18 to D22 stay open until the run named beside each has passed.
 - Setup at SS had 2.7 ps of margin in f5. The ECO stage now counts the SS port-reference offset for
   setup (since e1e9c32), which f5 did not; no sign-off has yet followed that change.
 - The ECO stage's route stops on DRT-1231 (once in f5; four times in g1 and g1b, each on a scan pin
@@ -149,17 +184,18 @@ Open:
 - The global route's parasitics read the long repeated gate-enable nets about 47 ps short of the
   extraction (g1), so the ECO stage repairs a setup drop of about 53 ps with threshold swaps (139 in
   g1's first pass).
-- The cell count stays above the 50,000 of the requirements at the lowest accepted DOMAINS (run
-  record "First synthesis and the choice of DOMAINS"): 61,833 synthesized.
+- The cell count stays above the 50,000 of the requirements: 61,833 synthesized at the lowest
+  accepted DOMAINS (run record "First synthesis and the choice of DOMAINS") before the repair, and
+  71,691 with the repair's front and staging registers.
 - The message-end mutant survives in the sign-off's own draw, since no bench run can observe it; the
   three proofs of `make mutant-proof` stand in for a catch. They are unit proofs, and the
   connections between the units were read from the top level, not checked by a tool.
 - Power and IR drop rest on the SRAMs' typical-only models and the specification's 3 mW per SRAM,
   so they are estimates (the sign-off says so in its notes).
 
-RTL freeze: commit a682a08 holds the RTL that these runs used (DOMAINS = 128, 61,833 synthesized
+RTL freeze: commit a682a08 holds the RTL that release 1.0's runs used (DOMAINS = 128, 61,833 synthesized
 cells, outline 267.3 x 178.2 um with the notch from (160.38, 98.01), 53.3% starting utilization over
-the L). Later RTL changes need a reason from a report, a review or a failing test. None was made.
+the L). Later RTL changes need a reason from a report, a review or a failing test. The repair of 3e96fdd has its failing tests and review rows D23 to D30.
 
 ## Tools
 
@@ -175,7 +211,7 @@ the models.
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, synthesis, cell-list report and its failing cases, the clock-cell count's failing cases, four-state check, placement with its checks, early sign-off, the mutant proof |
 | `make` | the flow to the final database and GDS in `build/coniston`, with the ECO stage between routing and final |
 | `make grt`, `make route` | global route with its repair; detailed route, with `DRT_CORES` threads (12), rounds up to index `DRT_ITERATIONS` (64, the flow's cap; the router stops when a round leaves no violation) and `DRT_ANTENNA_ROUNDS` antenna repairs after it (0, which skips them) |
-| `make signoff` | the full sign-off run and the project's own scripts on the final database: cell-list report, four-state check, scan shift, hand-off views with their timing-model check (`views-check`, `views-check-test`), the clock-group report (`clock-groups`) and the clock-network count (`clock-cells`) |
+| `make signoff` | the full sign-off run and the project's own scripts on the final database: cell-list report, floorplan check (`check-floorplan-final`), four-state check, scan shift, hand-off views with their timing-model check (`views-check`, `views-check-test`), the clock-group report (`clock-groups`) and the clock-network count (`clock-cells`) |
 | `make clock-cells` | the clock-network cell and hold-buffer counts of the final netlist against release 1.1's limits (`clock-cells-test` shows it failing on bad inputs) |
 | `make drop-estimate` | a static drop estimate of the grid on the placed database, at the sign-off's bump points |
 | `make model` | the Murphi models (outside CI) |
