@@ -52,10 +52,10 @@ commit (`signoff run signoff/coniston.toml --only design,bench`: 14 of 14 and 16
 | `rst_n` swept -200 to +200 ps around the edge of a register read | `read_edge` | passes (zero-delay simulation cannot show the fault) | passes: 9 reads whole before the reset, 8 performed after it |
 | one held acknowledgement ahead of 300 completion entries (review row D28) | `release_hiccup` | 37 clocks between two releases, 0.345 releases per clock (03d0035) | 0.500 per clock, no gap over 3 clocks; 1.000 beats per clock with host writes between |
 
-Coverage 100% of lines and branches; mutants 100% of 30 and 90% of 20 in the control draw, with two
-survivors: 97 (the message-end mutant, proved equivalent by `make mutant-proof`) and 104 (the reset of
-the gate's `read_first` stuck off, in the logic that the S3 refusal reads; equivalent at the ports by
-reasoning, since S3 is in reset while it differs). Sign-off coverage and mutants on 3e96fdd.
+Coverage 100% of lines and branches (sign-off coverage on 3e96fdd with the bench before
+`release_hiccup`). Mutants with the bench of 94503de: 100% of 30 and 95% of 20 in the control draw;
+the one survivor is 97, the message-end mutant, proved equivalent by `make mutant-proof`. Mutant 104
+(the gate's `read_first` held at 0) survived the bench before `release_hiccup` and is caught by it.
 
 Layout (run r2): in progress. Synthesis gives 71,691 cells (61,833 before the repair): the two front
 registers and two staging registers add about 2,600 flops and their selects.
@@ -168,8 +168,6 @@ Open:
 - `read_edge` cannot fail in a zero-delay simulation, so the register read at a core reset (review
   row D26) rests on the reasoning in that row; the sign-off's crossing check does not judge
   reset-domain crossings.
-- Mutant 104 (the reset of the gate's `read_first` stuck off) survives the control draw; it is
-  equivalent at the ports by reasoning, and no proof of it has run yet.
 - A queue in the gate's entry macros drains only when the stream leaves cycles free: with completion
   entries on every clock it moves up one entry in two clocks (single-port macros), and with other
   beats between them it stays while the stream runs at one beat per clock.
