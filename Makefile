@@ -312,7 +312,8 @@ check-floorplan: $(STAMPS)/place-global.done
 	cat $(REPORTS)/check_floorplan.txt
 	grep -q "^CHECK PASS" $(REPORTS)/check_floorplan.txt
 
-# The routed block again, where the signal wires and the final supply straps are in.
+# The routed block again, where the signal wires and the final supply straps are in. Utilization is
+# a floorplan target, so it is reported there but not judged.
 check-floorplan-final: $(STAMPS)/final.done
 	rm -f $(REPORTS)/check_floorplan_final.txt
 	$(CHECK_FLOORPLAN) CHECK_DATABASE=6_final.odb CHECK_ROUTED=1 RUN_LOG_NAME_STEM=check_floorplan_final \
@@ -320,7 +321,8 @@ check-floorplan-final: $(STAMPS)/final.done
 	cat $(REPORTS)/check_floorplan_final.txt
 	grep -q "^CHECK PASS" $(REPORTS)/check_floorplan_final.txt
 
-# A misplaced pin, a mirrored macro and a cell, pin, strap and wires in the notch must all be found.
+# A misplaced pin, a mirrored macro, a cell centred in the notch, a fixed cell across its edge, and a
+# pin, strap and wires in the notch must all be found.
 check-floorplan-test: $(STAMPS)/place-global.done
 	rm -f $(REPORTS)/check_floorplan_case.txt
 	# The case must fail, so the run's exit status is ignored and its report is read instead.
@@ -330,7 +332,9 @@ check-floorplan-test: $(STAMPS)/place-global.done
 	grep -q "^CHECK FAIL" $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL pins: hst_data\[0\] is on the west edge" $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL macros: .* is MY, not R0" $(REPORTS)/check_floorplan_case.txt
-	grep -q "^FAIL notch: instance notch_probe " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^notch rule: cells are judged by their centres " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: instance notch_probe (BUFx2_ASAP7_75t_R) centred at " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: instance notch_edge_probe (BUFx2_ASAP7_75t_R) at " $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL notch: pin shape hst_data\[300\] on M5 " $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL notch: supply shape VDD on M9 " $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL notch: 3 of 5 signal wire shapes reach into it$$" $(REPORTS)/check_floorplan_case.txt

@@ -640,7 +640,9 @@ the choice of DOMAINS*) for 53% utilization over the L at the start.
      - The core covers 38,101 µm² of the L, so utilization starts at 53.3%. With the 61,833 cells and
        23,762 flops of the synthesis at a682a08 the same sum gives 54.9%.
 
-The floorplan check allows up to 65% once the flow's port, repair and placement buffers are in.
+The floorplan check allows up to 65% once the flow's port, repair and placement buffers are in. Both
+figures are floorplan targets, and the clock tree, repair and ECO cells come later, so on the final
+database the check reports utilization without judging it.
 
 Pins against tracks
 -------------------
@@ -930,7 +932,8 @@ cannot run fails:
 - ``signoff run --early`` on the globally placed database
 - ``check-floorplan``, which holds the placed block and the flow's settings to utilization, keep-outs,
   pin sides and layers, macro orientation, strap spacing, scan chains and routing layers, and
-  ``check-floorplan-test``, which must fail on a misplaced pin and a mirrored macro
+  ``check-floorplan-test``, which must fail on a misplaced pin, a mirrored macro, a cell centred in
+  the notch, a fixed cell across its edge, and a pin shape, a supply strap and signal wires in it
 - ``mutant-proof``, three yosys and SBY proofs at ``DOMAINS`` = 128 that the message-end update with
   ``!s3_completion`` held at 1 changes no output and no value that the classifier reads, and
   ``mutant-proof-test``, in which each of the three must fail on a changed design. They stand in for

@@ -19,6 +19,7 @@ if {$block eq "NULL"} {
   exit 1
 }
 puts $report "database: $database"
+set final [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
 
 proc finding {check text} {
   global report failed
@@ -146,7 +147,9 @@ set start [expr {100 * ($cell_area - $added_area + $macro_area) / $core_area}]
 set total [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set summary [format "%.1f%% at the start, %.1f%% with %.0f um2 of flow buffers (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   $start $total $added_area $cell_area $macro_area $core_area]
-if {$start < 51 || $start > 55 || $total > 65} {
+if {$final} {
+  puts $report [format "SKIP utilization: not run on the final database, because 53 +- 2%% at the start and 65%% in all are floorplan targets and the clock tree, repair and ECO cells come later (%.1f%% of the core in all)" $total]
+} elseif {$start < 51 || $start > 55 || $total > 65} {
   finding utilization "$summary, outside 53 +- 2% at the start or over 65% in all"
 } else {
   note utilization $summary
@@ -156,14 +159,19 @@ if {$start < 51 || $start > 55 || $total > 65} {
 # Global placement leaves cells over the macros until they are legalized, so cells are held to the
 # macro halos only on a legal placement. On a globally placed database that is said.
 set legal [expr {![catch {check_placement} message]}]
+
+# Before detailed placement (3_1 to 3_4) a cell box may overhang a row or the core edge, and
+# legalization then puts every cell into a row. On such a database a movable cell is judged against
+# the notch by its centre, and macros and fixed cells by their boxes. Every other database is judged
+# by boxes alone, even when its placement is not legal.
+set global_placement [expr {!$legal && [regexp {^3_[1-4]_} [file tail $database]]}]
 if {!$legal} {
   puts $report "SKIP cells: the placement is not legal yet, so cells are not held to the macro halos"
 }
 
 # NOTCH
-# Nothing of the block may reach into the controller's notch on any layer: rows, instances by their
-# placed boxes, pin shapes, supply shapes and signal wire shapes. A cell box that global placement
-# leaves across the notch edge fails too, since the database holds no other position for it.
+# Nothing of the block may reach into the controller's notch on any layer: rows, instances, pin
+# shapes, supply shapes and signal wire shapes.
 proc thousands {value} {
   regsub -all {\d(?=(\d{3})+$)} $value {&,}
 }
@@ -229,16 +237,35 @@ if {[catch {
 
 # Instances
 set unplaced 0
+set by_centre 0
+set crossing 0
+set deepest 0
 if {[catch {
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    set status [$inst getPlacementStatus]
+    if {$status in {NONE UNPLACED}} {
       incr unplaced
       continue
     }
     dict incr tested instances
-    set box [$inst getBBox]
-    if {[in_notch [corners_of $box]]} {
-      dict lappend inside instances "[$inst getName] ([[$inst getMaster] getName]) at ([um [$box xMin]], [um [$box yMin]])"
+    set box [corners_of [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
+    set name "[$inst getName] ([[$inst getMaster] getName])"
+    if {!$global_placement || $status ne "PLACED" || [[$inst getMaster] isBlock]} {
+      if {[in_notch $box]} {
+        dict lappend inside instances "$name at ([um $x0], [um $y0])"
+      }
+      continue
+    }
+    incr by_centre
+    set centre_x [expr {($x0 + $x1) / 2.0}]
+    set centre_y [expr {($y0 + $y1) / 2.0}]
+    if {[in_notch [list $centre_x $centre_y $centre_x $centre_y]]} {
+      dict lappend inside instances "$name centred at ([um $centre_x], [um $centre_y])"
+    } elseif {[in_notch $box]} {
+      lassign $notch left bottom right top
+      incr crossing
+      set deepest [expr {max($deepest, min($x1 - $left, $right - $x0, $y1 - $bottom, $top - $y0))}]
     }
   }
 } message]} { lappend unreadable "instances ($message)" }
@@ -330,7 +357,24 @@ proc layer_list {kind} {
   return " on [join [lsort -dictionary [dict keys [dict get $layers $kind]]] /]"
 }
 
+if {$global_placement} {
+  set rule "notch rule: cells are judged by their centres because the global placement is not legal, and macros and fixed cells by their boxes"
+  if {$crossing} {
+    append rule " ([thousands $crossing] cell boxes cross the notch edge by up to [um $deepest] um with their centres outside)"
+  }
+} elseif {$legal} {
+  set rule "notch rule: every instance is judged by its placed box because the placement is legal"
+} else {
+  set rule "notch rule: every instance is judged by its placed box because [file tail $database] is past global placement, although its placement is not legal"
+}
+puts $report $rule
+
 set summary "[thousands [dict get $tested rows]] rows, [thousands [dict get $tested instances]] instances"
+if {$global_placement} {
+  append summary " ([thousands $by_centre] by centre, [thousands [expr {[dict get $tested instances] - $by_centre}]] by box)"
+} else {
+  append summary " (by box)"
+}
 if {$unplaced} {
   append summary " ($unplaced unplaced, not tested)"
 }
@@ -346,7 +390,7 @@ foreach kind_text $unreadable {
   finding notch "cannot read $kind_text"
 }
 # The final database must hold the routing, or its wires would pass untested.
-if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1" && !$routed} {
+if {$final && !$routed} {
   finding notch "the database should be routed but holds no signal wire, so wires were not tested"
 }
 set names {rows {rows row} instances {instances instance} pins {"pin shapes" "pin shape"}

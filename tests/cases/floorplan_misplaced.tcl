@@ -23,9 +23,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# One of each kind in the notch: a buffer, a second shape on a host pin, the end of a VDD strap, a
-# signal wire with a via, and the patch of another wire whose segment and via stay outside. The check
-# must find the buffer, the pin shape, the strap and three of the five wire shapes.
+# One of each kind in the notch: a buffer centred in it, a fixed buffer whose box crosses the vertical
+# notch edge with its centre outside, a second shape on a host pin, the end of a VDD strap, a signal
+# wire with a via, and the patch of another wire whose segment and via stay outside. The check must
+# find both buffers, the pin shape, the strap and three of the five wire shapes.
 source [file join [file dirname [info script]] .. .. flow outline.tcl]
 lassign [notch_box] notch_left notch_bottom
 set tech [[$block getDataBase] getTech]
@@ -35,6 +36,12 @@ set um [ord::microns_to_dbu 1]
 set cell [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R] notch_probe]
 $cell setLocation [expr {$notch_left + 20 * $um}] [expr {$notch_bottom + 20 * $um}]
 $cell setPlacementStatus PLACED
+
+# Fixed buffer across the edge
+set master [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R]
+set cell [odb::dbInst_create $block $master notch_edge_probe]
+$cell setLocation [expr {$notch_left - 3 * [$master getWidth] / 4}] [expr {$notch_bottom + 10 * $um}]
+$cell setPlacementStatus FIRM
 
 # Second pin shape
 set pin [lindex [[$block findBTerm {hst_data[300]}] getBPins] 0]
