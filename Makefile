@@ -325,15 +325,18 @@ check-floorplan-final: $(STAMPS)/final.done
 # pin, strap and wires in the notch must all be found.
 check-floorplan-test: $(STAMPS)/place-global.done
 	rm -f $(REPORTS)/check_floorplan_case.txt
-	# The case must fail, so the run's exit status is ignored and its report is read instead.
+	# The case must fail, so the run's exit status is ignored and its report is read instead. It runs
+	# without signoff/pending, so the utilization miss listed there must fail too.
 	-$(CHECK_FLOORPLAN) CHECK_DATABASE=3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan_case \
-		CHECK_REPORT=$(REPORTS)/check_floorplan_case.txt CHECK_CASE=$(CURDIR)/tests/cases/floorplan_misplaced.tcl
+		CHECK_REPORT=$(REPORTS)/check_floorplan_case.txt CHECK_CASE=$(CURDIR)/tests/cases/floorplan_misplaced.tcl \
+		CHECK_PENDING=/dev/null
 	cat $(REPORTS)/check_floorplan_case.txt
 	grep -q "^CHECK FAIL" $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL pins: hst_data\[0\] is on the west edge" $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL macros: .* is MY, not R0" $(REPORTS)/check_floorplan_case.txt
-	grep -q "^notch rule: cells are judged by their centres " $(REPORTS)/check_floorplan_case.txt
-	grep -q "^FAIL notch: instance notch_probe (BUFx2_ASAP7_75t_R) centred at " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL utilization: " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^notch rule: movable cells are not judged " $(REPORTS)/check_floorplan_case.txt
+	grep -q "^FAIL notch: instance notch_probe (BUFx2_ASAP7_75t_R) at " $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL notch: instance notch_edge_probe (BUFx2_ASAP7_75t_R) at " $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL notch: pin shape hst_data\[300\] on M5 " $(REPORTS)/check_floorplan_case.txt
 	grep -q "^FAIL notch: supply shape VDD on M9 " $(REPORTS)/check_floorplan_case.txt

@@ -55,11 +55,11 @@ Notch and keep-outs
 - The notch belongs to the controller. We put no cell, pin, wire or power in it on any layer, and
   obstructions on M1 to M9 hold it in our database. The floorplan check tests every row, every placed
   instance, and every pin shape, supply shape and signal wire shape against the notch on every layer.
-  An instance is judged by its placed box, except that a movable cell of the global placement is
-  judged by its centre. That placement is not legal yet, and legalization puts every cell into a row,
-  none of which lies in the notch. CI runs the check on the globally placed database
+  An instance is judged by its placed box. On the global placement, which is not legal yet, movable
+  cells are not judged, since the placer leaves some over the notch until legalization puts every cell
+  into a row, none of which lies in it. CI runs the check on the globally placed database
   (``make check-floorplan``), which holds no signal wires yet, and ``make signoff`` runs it again on
-  the final routed database (``make check-floorplan-final``). It reads the database only, not the GDS
+  the final routed database (``make check-floorplan-final``), where every instance is judged. It reads the database only, not the GDS
   or the LEF abstract.
 - The NIC routes nothing over the L on any layer, apart from the bump connections to our M9 straps.
   Our signals use M1 to M7 and share M5 and M6 with the grid's straps. M7 carries the grid's via pads,

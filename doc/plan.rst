@@ -932,8 +932,10 @@ cannot run fails:
 - ``signoff run --early`` on the globally placed database
 - ``check-floorplan``, which holds the placed block and the flow's settings to utilization, keep-outs,
   pin sides and layers, macro orientation, strap spacing, scan chains and routing layers, and
-  ``check-floorplan-test``, which must fail on a misplaced pin, a mirrored macro, a cell centred in
-  the notch, a fixed cell across its edge, and a pin shape, a supply strap and signal wires in it
+  ``check-floorplan-test``, which must fail on a misplaced pin, a mirrored macro, a fixed cell in the
+  notch and one across its edge, a pin shape, a supply strap and signal wires in it, and a utilization
+  miss once ``signoff/pending`` is not read. A floorplan miss listed under its own key there
+  (``floorplan-utilization``) is printed as pending and does not fail the check
 - ``mutant-proof``, three yosys and SBY proofs at ``DOMAINS`` = 128 that the message-end update with
   ``!s3_completion`` held at 1 changes no output and no value that the classifier reads, and
   ``mutant-proof-test``, in which each of the three must fail on a changed design. They stand in for

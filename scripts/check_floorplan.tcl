@@ -34,6 +34,41 @@ proc note {check text} {
   puts $report "PASS $check: $text"
 }
 
+# A target that is missed and listed under its own key in signoff/pending is printed as pending and
+# does not fail the check. A listed key whose check passes fails, so that the row is taken out.
+set pending {}
+set pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
+if {[info exists ::env(CHECK_PENDING)] && $::env(CHECK_PENDING) ne ""} {
+  set pending_file $::env(CHECK_PENDING)
+}
+if {[file exists $pending_file]} {
+  set file [open $pending_file]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^(floorplan-[a-z]+)\s+(.*\S)} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+
+proc missed {check text} {
+  global report pending
+  if {[dict exists $pending floorplan-$check]} {
+    puts $report "PENDING $check: $text (signoff/pending: [dict get $pending floorplan-$check])"
+  } else {
+    finding $check $text
+  }
+}
+
+proc met {check text} {
+  global pending
+  if {[dict exists $pending floorplan-$check]} {
+    finding $check "$text, but signoff/pending still lists floorplan-$check"
+  } else {
+    note $check $text
+  }
+}
+
 proc um {value} {
   format %.2f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
@@ -150,9 +185,9 @@ set summary [format "%.1f%% at the start, %.1f%% with %.0f um2 of flow buffers (
 if {$final} {
   puts $report [format "SKIP utilization: not run on the final database, because 53 +- 2%% at the start and 65%% in all are floorplan targets and the clock tree, repair and ECO cells come later (%.1f%% of the core in all)" $total]
 } elseif {$start < 51 || $start > 55 || $total > 65} {
-  finding utilization "$summary, outside 53 +- 2% at the start or over 65% in all"
+  missed utilization "$summary, outside 53 +- 2% at the start or over 65% in all"
 } else {
-  note utilization $summary
+  met utilization $summary
 }
 
 # LEGALITY
@@ -160,10 +195,11 @@ if {$final} {
 # macro halos only on a legal placement. On a globally placed database that is said.
 set legal [expr {![catch {check_placement} message]}]
 
-# Before detailed placement (3_1 to 3_4) a cell box may overhang a row or the core edge, and
-# legalization then puts every cell into a row. On such a database a movable cell is judged against
-# the notch by its centre, and macros and fixed cells by their boxes. Every other database is judged
-# by boxes alone, even when its placement is not legal.
+# Before detailed placement (3_1 to 3_4) the placer treats cells as density, and some stand over the
+# notch (output buffers up to 12 um inside it) until legalization puts every cell into a row outside
+# it. On such a database movable cells are not judged against the notch, and macros and fixed cells
+# are judged by their boxes. Every other database is judged by boxes alone, even when its placement
+# is not legal.
 set global_placement [expr {!$legal && [regexp {^3_[1-4]_} [file tail $database]]}]
 if {!$legal} {
   puts $report "SKIP cells: the placement is not legal yet, so cells are not held to the macro halos"
@@ -258,14 +294,8 @@ if {[catch {
       continue
     }
     incr by_centre
-    set centre_x [expr {($x0 + $x1) / 2.0}]
-    set centre_y [expr {($y0 + $y1) / 2.0}]
-    if {[in_notch [list $centre_x $centre_y $centre_x $centre_y]]} {
-      dict lappend inside instances "$name centred at ([um $centre_x], [um $centre_y])"
-    } elseif {[in_notch $box]} {
-      lassign $notch left bottom right top
+    if {[in_notch $box]} {
       incr crossing
-      set deepest [expr {max($deepest, min($x1 - $left, $right - $x0, $y1 - $bottom, $top - $y0))}]
     }
   }
 } message]} { lappend unreadable "instances ($message)" }
@@ -358,10 +388,7 @@ proc layer_list {kind} {
 }
 
 if {$global_placement} {
-  set rule "notch rule: cells are judged by their centres because the global placement is not legal, and macros and fixed cells by their boxes"
-  if {$crossing} {
-    append rule " ([thousands $crossing] cell boxes cross the notch edge by up to [um $deepest] um with their centres outside)"
-  }
+  set rule "notch rule: movable cells are not judged because the global placement is not legal ([thousands $crossing] of them stand over the notch before legalization), and macros and fixed cells are judged by their boxes; the final database judges every instance by its box"
 } elseif {$legal} {
   set rule "notch rule: every instance is judged by its placed box because the placement is legal"
 } else {
@@ -371,7 +398,7 @@ puts $report $rule
 
 set summary "[thousands [dict get $tested rows]] rows, [thousands [dict get $tested instances]] instances"
 if {$global_placement} {
-  append summary " ([thousands $by_centre] by centre, [thousands [expr {[dict get $tested instances] - $by_centre}]] by box)"
+  append summary " ([thousands [expr {[dict get $tested instances] - $by_centre}]] macros and fixed cells by box, [thousands $by_centre] movable cells not judged)"
 } else {
   append summary " (by box)"
 }

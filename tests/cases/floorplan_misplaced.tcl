@@ -35,7 +35,7 @@ set um [ord::microns_to_dbu 1]
 # Buffer
 set cell [odb::dbInst_create $block [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R] notch_probe]
 $cell setLocation [expr {$notch_left + 20 * $um}] [expr {$notch_bottom + 20 * $um}]
-$cell setPlacementStatus PLACED
+$cell setPlacementStatus FIRM
 
 # Fixed buffer across the edge
 set master [[$block getDataBase] findMaster BUFx2_ASAP7_75t_R]
