@@ -506,9 +506,10 @@ until the fix is made and the run named beside it has passed.
        wires and supply shapes (the M8 and M9 straps beside the notch edges) were never tested. No
        routed or final database was checked.
      - Check weaker than it claims
-     - The check tests every instance, pin shape, supply shape and signal wire shape against the notch,
-       and reports the count of each kind it tested. ``make signoff`` runs it on the final database
-       (``check-floorplan-final``).
+     - The check tests every pin shape, supply shape and signal wire shape against the notch, and every
+       instance by its box on a legal database, and reports the count of each kind it tested. On the
+       global placement it judges macros and fixed cells and says that movable cells are left out.
+       ``make signoff`` runs it on the final database (``check-floorplan-final``).
      - ``check-floorplan-test``: a cell, a pin shape, a VDD strap end and two signal wires put into the
        notch are each found.
    * - D28

@@ -165,6 +165,14 @@ Open:
 
 - The repaired RTL (3e96fdd) is not yet laid out and signed off: run r2 is in progress. Until it
   ends, timing, power and every layout figure of the repaired design are unknown.
+- Starting utilization: 57.8% of the L against 53 +- 2% (`make check-floorplan` on the global
+  placement of 3e96fdd). The outline was frozen at 53.3% for the 1.0 RTL, and the repair's front and
+  staging registers add about 2,060 flops. The miss stands in `signoff/pending` as
+  `floorplan-utilization`, which the floorplan check prints as pending; no attempt to win the area
+  back has run.
+- The floorplan check leaves movable cells out on the global placement, which is not legal (16 stand
+  over the notch before legalization); it judges every instance on the final database in
+  `make signoff`, which has not yet run on a routed database.
 - `read_edge` cannot fail in a zero-delay simulation, so the register read at a core reset (review
   row D26) rests on the reasoning in that row; the sign-off's crossing check does not judge
   reset-domain crossings.
