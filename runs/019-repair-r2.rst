@@ -1,0 +1,41 @@
+==============================================================
+Gate and device-queue repair laid out: make signoff (run r2)
+==============================================================
+
+Run r2 is ``make signoff NUM_CORES=10 SYNTH_CORES=10`` on a clean clone of commit 3e96fdd with an empty
+build folder, started at 18:27. It lays out the RTL with the gate's two front registers, the device
+queue's two staging registers and the register read data apart from the core reset, with the flow of
+release 1.1's clock tree. Run r1, the same on 03d0035, was stopped in its tree step when a review of
+that RTL showed that the gate's macros went unread during a burst of completion entries (review row
+D28), and its results were not kept.
+
+Stages
+======
+
+Timing is at SS from each stage's own report (placement and the tree step on placement estimates,
+global route on its parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 71,691 cells (61,833 before the repair)
+   * - placement
+     - setup +59.6 ps with ideal clocks, design area 22,986 um2 (the flow's 49%)
+   * - floorplan check, global placement (CI clone of 8fba810)
+     - utilization 57.8% at the start against 53 +- 2% (listed as pending), 16 movable cells over
+       the notch before legalization; ``3_place.odb`` of an earlier build passes with every instance
+       judged by its box
+   * - tree step
+     - setup +18.1 ps, hold +4.7 ps, 2,163 hold buffers; 2,744 port registers from -29.3 to +25.6 ps
+       of the mean arrival (285.7 ps over 25,817 registers), 7 delay buffers
+   * - global route
+     - no overflow (38.5% of tracks), setup +10.1 ps after repair (TNS 0), 980 hold buffers (hold
+       +5.0 ps by the repair)
+
+The tree step took 27 minutes against g1's 12, most of it after the tree builder in the post-tree
+steps, and global route 43 minutes (pin access 10, routing 8.5 and timing repair with hold 14 of it).
+
+Detailed route started at 20:26.
