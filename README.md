@@ -24,8 +24,10 @@ run r2, `make signoff NUM_CORES=10 SYNTH_CORES=10` on a clean clone with an empt
 the flow of release 1.1's clock tree. Until r2's sign-off, no sign-off covers the current RTL; the
 figures of the Release 1.0 section describe 73d02a3.
 
-CI: `.ci/run` on clean clones of 7103a49 and of 645b01f passed 15 of 15 steps, in 21.1 and 23.9
-minutes, with `CI_CORES=3` and `CI_SIGNOFF_JOBS=2`. It has not yet run on the repaired RTL.
+CI: `.ci/run` on a clean clone of 8fba810 (the repaired RTL with its tests and the new floorplan
+check) passed 15 of 15 steps in 37 minutes, with `CI_CORES=3` and `CI_SIGNOFF_JOBS=2` beside run r2's
+global and detailed route; the floorplan check printed the utilization miss as pending. Before the
+repair, clean clones of 7103a49 and 645b01f passed in 21.1 and 23.9 minutes.
 
 ## Gate and device-queue repair (run r2)
 
