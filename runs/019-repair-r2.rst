@@ -38,4 +38,5 @@ global route on its parasitics).
 The tree step took 27 minutes against g1's 12, most of it after the tree builder in the post-tree
 steps, and global route 43 minutes (pin access 10, routing 8.5 and timing repair with hold 14 of it).
 
-Detailed route started at 20:26.
+Detailed route started at 20:26 at 12 threads: 45,612 violations after round 0 (f5: 51,374), 7,012
+after round 1, which took 43 minutes at up to 38.8 GB.
