@@ -172,9 +172,10 @@ Open:
   ends, timing, power and every layout figure of the repaired design are unknown.
 - Starting utilization: 57.8% of the L against 53 +- 2% (`make check-floorplan` on the global
   placement of 3e96fdd). The outline was frozen at 53.3% for the 1.0 RTL, and the repair's front and
-  staging registers add about 2,060 flops. The miss stands in `signoff/pending` as
+  staging registers add about 2,050 flops (2,047 in run r2's netlist, about 880 um2 with their
+  selects), 3.6 points where 0.8 were left under 55%. The miss stands in `signoff/pending` as
   `floorplan-utilization`, which the floorplan check prints as pending; no attempt to win the area
-  back has run.
+  back elsewhere in the design has run.
 - The floorplan check leaves movable cells out on the global placement, which is not legal (16 stand
   over the notch before legalization); it judges every instance on the final database in
   `make signoff`, which has not yet run on a routed database.
