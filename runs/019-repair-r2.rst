@@ -38,5 +38,31 @@ global route on its parasitics).
 The tree step took 27 minutes against g1's 12, most of it after the tree builder in the post-tree
 steps, and global route 43 minutes (pin access 10, routing 8.5 and timing repair with hold 14 of it).
 
-Detailed route started at 20:26 at 12 threads: 45,612 violations after round 0 (f5: 51,374), 7,012
-after round 1, which took 43 minutes at up to 38.8 GB.
+Detailed route started at 20:26 at 12 threads. Rounds 0 to 2 took 37, 43 and 26 minutes at up to
+39.4 GB, and the count fell slowly there (f5 reached no violation in 69 minutes in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 7
+     - 23
+     - 25
+   * - violations
+     - 45,612
+     - 7,012
+     - 5,513
+     - 314
+     - 22
+     - 3
+     - 2
+     - 1
+
+After round 2, 5,513 violations remained, spread over M2 to M4 (eolKeepOut 1,816, metal spacing
+1,175, recheck 814, short 640, EOL 473, cut spacing 426). From round 7 one to three violations stood
+in stubborn tiles for about a minute a round.
