@@ -330,3 +330,25 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 0 (router)
      - 22,498 at the tree step
      - Clock tree 1.1: leaf drivers under one balanced tree
+   * - r1
+     - 03d0035
+     - gate and device-queue repair, ``make signoff`` on a clean clone; stopped in the tree step when a
+       review of the RTL found the gate's macros unread in a completion burst
+     - +66.5 at placement (ideal clocks)
+     - 0 at placement
+     - \-
+     - \-
+     - \-
+     - 23,012 at placement
+     - Gate and device-queue repair laid out: make signoff (run r2)
+   * - r2
+     - 3e96fdd
+     - the repaired RTL, ``make signoff`` on a clean clone; detailed route still running when the
+       session ended (one violation at round 26)
+     - +10.1 at global route, +18.1 at the tree step
+     - 0 at global route
+     - +5.0 at global route (repair), +4.7 at the tree step
+     - 0
+     - 1 at round 26 (router)
+     - 22,986 at placement
+     - Gate and device-queue repair laid out: make signoff (run r2)
