@@ -65,4 +65,23 @@ Detailed route started at 20:26 at 12 threads. Rounds 0 to 2 took 37, 43 and 26 
 
 After round 2, 5,513 violations remained, spread over M2 to M4 (eolKeepOut 1,816, metal spacing
 1,175, recheck 814, short 640, EOL 473, cut spacing 426). From round 7 one to three violations stood
-in stubborn tiles for about a minute a round.
+in stubborn tiles for about a minute a round. Round 26 left no violation at about 23:00, after 2 h 34
+min in all.
+
+ECO pass 1
+==========
+
+The ECO stage's own view of the routed database (its extraction, SS and FF) read setup +19.6 ps and
+TNS 0, so no threshold swap was chosen; global route's estimate had been +10.1 ps. Hold read -8.4
+ps, with 639 endpoints under the stage's 8 ps margin. From the stage's report::
+
+  routed: setup WNS 19.6 ps, TNS 0.0 ps, hold WNS -8.4 ps
+  port balance: mean 303.2 ps over 25817 clk registers; 2744 port registers from -44.2 to +53.7 ps of it, 0 beyond 58.8 ps
+  apply: 158 pins over the slew limit on the extraction; 2 nets split by fan-out (10 buffers)
+  apply: 354 output port buffers farther than 15.0 um from their pins; 354 moved to their pins
+  apply: 53 clock leaf nets over 65.0 ps at the slow corner split in two
+  apply: 714 hold buffers (BUFx2_ASAP7_75t_R), 2748 nets to route again
+
+52 of the 53 split leaves are domain-state gate copies of eight or nine registers (65.1 to 79.5 ps);
+the worst is the gate's new next-register leaf ``u_gate.next_clk_leaf15`` at 100.5 ps with four
+sinks. The pass's route started at about 23:20.

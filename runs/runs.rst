@@ -343,12 +343,12 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - Gate and device-queue repair laid out: make signoff (run r2)
    * - r2
      - 3e96fdd
-     - the repaired RTL, ``make signoff`` on a clean clone; detailed route still running when the
-       session ended (one violation at round 26)
-     - +10.1 at global route, +18.1 at the tree step
-     - 0 at global route
-     - +5.0 at global route (repair), +4.7 at the tree step
+     - the repaired RTL, ``make signoff`` on a clean clone; detailed route to no violation, ECO pass 1
+       routing when the session ended
+     - +19.6 routed before the ECO (stage's view, SS); +10.1 at global route
+     - 0 routed before the ECO
+     - -8.4 routed before the ECO (639 endpoints under 8 ps)
      - 0
-     - 1 at round 26 (router)
+     - 0 (router, 26 rounds)
      - 22,986 at placement
      - Gate and device-queue repair laid out: make signoff (run r2)

@@ -63,7 +63,10 @@ Layout (run r2, run record "Gate and device-queue repair laid out"): in progress
 71,691 cells (61,833 before the repair); the front and staging registers add about 2,060 flops and
 their selects. The tree step gave setup +18.1 ps and hold +4.7 ps on placement estimates with 2,163
 hold buffers, and global route no overflow (38.5% of tracks) and setup +10.1 ps after repair, with
-980 more hold buffers. Detailed route started at 20:26; at 22:57 round 26 had one violation left.
+980 more hold buffers. Detailed route reached no violation after 2 h 34 min (26 rounds). The ECO
+stage's first pass read the routed database at setup +19.6 ps (TNS 0, no swap needed) and hold -8.4
+ps on 639 endpoints, and was routing its 714 hold buffers, 53 split clock leaves and 354 moved output
+buffers when this was written.
 
 ## Release 1.1 (stopped)
 
