@@ -68,6 +68,11 @@ After round 2, 5,513 violations remained, spread over M2 to M4 (eolKeepOut 1,816
 in stubborn tiles for about a minute a round. Round 26 left no violation at about 23:00, after 2 h 34
 min in all.
 
+.. image:: 019-routed-r2.png
+
+The routed database before the ECO (``make picture PICTURE_DB=5_3_fillcell.odb``): the nine macros
+in blue, standard cells and fill in orange and green, the notch at the northeast empty.
+
 ECO pass 1
 ==========
 
