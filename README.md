@@ -59,6 +59,8 @@ Coverage 100% of lines and branches (sign-off coverage on 3e96fdd with the bench
 the one survivor is 97, the message-end mutant, proved equivalent by `make mutant-proof`. Mutant 104
 (the gate's `read_first` held at 0) survived the bench before `release_hiccup` and is caught by it.
 
+![Routed database before the ECO, run r2](runs/019-routed-r2.png)
+
 Layout (run r2, run record "Gate and device-queue repair laid out"): in progress. Synthesis gives
 71,691 cells (61,833 before the repair); the front and staging registers add about 2,060 flops and
 their selects. The tree step gave setup +18.1 ps and hold +4.7 ps on placement estimates with 2,163
