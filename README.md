@@ -39,9 +39,9 @@ front of the output register and frees a slot at each fetch. The register port's
 Device path) and *Coniston-CIS interface* (Completion release, Device port) give the figures, and
 review rows D23 to D30 the failing cases.
 
-Bench figures below are from the sign-off's bench on the RTL of 3e96fdd with the bench of this
-commit (`signoff run signoff/coniston.toml --only design,bench`: 14 of 14 and 16 of 16 items pass,
-`bench_rx_gbps` 54.42, latency 4 cycles). Each new test failed on the RTL before the repair, except
+Bench figures below are from the sign-off's bench on the RTL of 3e96fdd (`signoff run
+signoff/coniston.toml --only lock,design,bench` on 2677b54: lock passes, 14 of 14 and 16 of 16 items
+pass, `bench_rx_gbps` 54.42, latency 4 cycles). Each new test failed on the RTL before the repair, except
 `read_edge` (below).
 
 | case | test | before the repair (RTL of 926ce2e) | now |
