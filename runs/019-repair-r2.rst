@@ -89,4 +89,21 @@ ps, with 639 endpoints under the stage's 8 ps margin. From the stage's report::
 
 52 of the 53 split leaves are domain-state gate copies of eight or nine registers (65.1 to 79.5 ps);
 the worst is the gate's new next-register leaf ``u_gate.next_clk_leaf15`` at 100.5 ps with four
-sinks. The pass's route started at about 23:20.
+sinks. The pass's route started at about 23:20 and stopped at about 23:48 on DRT-1231 again, on a
+scan pin of an unedited register::
+
+  [ERROR DRT-1231] Pin u_devq.g_entry\[35\].side\[79\]$_DFF_P_/SE does not have access point
+
+The stage put the register on its retry list and started the second attempt, with that register's
+five wires taken off as well. The session ended during that attempt, so run r2 has no ECO result,
+final database or sign-off.
+
+What failed or went unchecked
+=============================
+
+- No sign-off of the repaired design: the run ended in ECO pass 1. Timing, slew, power, IR drop, DRC
+  and LVS of the repaired layout are not known; the routed setup and hold above are the ECO stage's
+  own two-corner view, not the sign-off's.
+- ``check-floorplan-final``, the clock-cell count and the views were not reached.
+- DRT-1231 stopped the ECO route once more on an SE pin of an SDFHx1 that no edit touched, as in g1
+  and g1b; the cause is still not found.

@@ -344,7 +344,7 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
    * - r2
      - 3e96fdd
      - the repaired RTL, ``make signoff`` on a clean clone; detailed route to no violation, ECO pass 1
-       routing when the session ended
+       stopped once on DRT-1231 and routing again when the session ended; no sign-off
      - +19.6 routed before the ECO (stage's view, SS); +10.1 at global route
      - 0 routed before the ECO
      - -8.4 routed before the ECO (639 endpoints under 8 ps)

@@ -19,10 +19,11 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 Release 1.0). Since then the RTL has been repaired for five faults found in the laid-out design: the
 completion gate's release rate, the head's judging clock, the device queue's rate, the register read
 at a core reset and the floorplan check (section "Gate and device-queue repair"). The repaired RTL
-(commit 3e96fdd; later commits change tests, documents and check scripts only) is being laid out in
-run r2, `make signoff NUM_CORES=10 SYNTH_CORES=10` on a clean clone with an empty build folder, with
-the flow of release 1.1's clock tree. Until r2's sign-off, no sign-off covers the current RTL; the
-figures of the Release 1.0 section describe 73d02a3.
+(commit 3e96fdd; later commits change tests, documents and check scripts only) was laid out in run
+r2, `make signoff NUM_CORES=10 SYNTH_CORES=10` on a clean clone with an empty build folder, with the
+flow of release 1.1's clock tree, as far as the ECO stage's first pass: routed to no violation, setup
++19.6 ps and hold -8.4 ps in the stage's own view. No sign-off covers the current RTL; the figures
+of the Release 1.0 section describe 73d02a3.
 
 CI: `.ci/run` on a clean clone of 8fba810 (the repaired RTL with its tests and the new floorplan
 check) passed 15 of 15 steps in 37 minutes, with `CI_CORES=3` and `CI_SIGNOFF_JOBS=2` beside run r2's
@@ -67,8 +68,10 @@ their selects. The tree step gave setup +18.1 ps and hold +4.7 ps on placement e
 hold buffers, and global route no overflow (38.5% of tracks) and setup +10.1 ps after repair, with
 980 more hold buffers. Detailed route reached no violation after 2 h 34 min (26 rounds). The ECO
 stage's first pass read the routed database at setup +19.6 ps (TNS 0, no swap needed) and hold -8.4
-ps on 639 endpoints, and was routing its 714 hold buffers, 53 split clock leaves and 354 moved output
-buffers when this was written.
+ps on 639 endpoints, and chose 714 hold buffers, 53 clock-leaf splits and 354 output buffers moved
+to their pins. Its route stopped once on DRT-1231 (an SE pin of an unedited register) and the run
+ended during the second attempt, with the session. Run r2 therefore has no final database and no
+sign-off: the repaired design's sign-off timing, power, IR drop, DRC and LVS are not known.
 
 ## Release 1.1 (stopped)
 
@@ -173,8 +176,9 @@ among its sign-off checks.
 
 Open:
 
-- The repaired RTL (3e96fdd) is not yet laid out and signed off: run r2 is in progress. Until it
-  ends, timing, power and every layout figure of the repaired design are unknown.
+- The repaired RTL (3e96fdd) is not signed off: run r2 ended in the ECO stage's first pass (section
+  above). The next step is `make signoff` on a clean clone of the current commit, then a sign-off
+  with `--record` to renew `runs/signoff.csv`, whose figures are release 1.0's.
 - Starting utilization: 57.8% of the L against 53 +- 2% (`make check-floorplan` on the global
   placement of 3e96fdd). The outline was frozen at 53.3% for the 1.0 RTL, and the repair's front and
   staging registers add about 2,050 flops (2,047 in run r2's netlist, about 880 um2 with their
@@ -195,8 +199,8 @@ Open:
   D18 to D22 stay open until the run named beside each has passed.
 - Setup at SS had 2.7 ps of margin in f5. The ECO stage now counts the SS port-reference offset for
   setup (since e1e9c32), which f5 did not; no sign-off has yet followed that change.
-- The ECO stage's route stops on DRT-1231 (once in f5; four times in g1 and g1b, each on a scan pin
-  of an unedited SDFHx1, costing 11.6 to 32 minutes of routing) and goes on by its retry list; the
+- The ECO stage's route stops on DRT-1231 (once in f5; four times in g1 and g1b and once in r2, each
+  on a scan pin of an unedited SDFHx1, costing 11.6 to 32 minutes of routing) and goes on by its retry list; the
   cause is not found.
 - The global route's parasitics read the long repeated gate-enable nets about 47 ps short of the
   extraction (g1), so the ECO stage repairs a setup drop of about 53 ps with threshold swaps (139 in
