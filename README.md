@@ -62,7 +62,7 @@ the one survivor is 97, the message-end mutant, proved equivalent by `make mutan
 
 ![Routed database before the ECO, run r2](runs/019-routed-r2.png)
 
-Layout (run r2, run record "Gate and device-queue repair laid out"): in progress. Synthesis gives
+Layout (run r2, run record "Gate and device-queue repair laid out"): ended in the ECO stage. Synthesis gives
 71,691 cells (61,833 before the repair); the front and staging registers add about 2,060 flops and
 their selects. The tree step gave setup +18.1 ps and hold +4.7 ps on placement estimates with 2,163
 hold buffers, and global route no overflow (38.5% of tracks) and setup +10.1 ps after repair, with
