@@ -43,10 +43,17 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$$(cat $(DONT_USE))"
 
 # A stage's hash file is rewritten only when the hash changes, so its date
-# moves only with the content of the stage's inputs.
+# moves only with the content of the stage's inputs, and a missing input stops
+# the build. The SDC files that the stages write list some commands in a
+# different order from run to run (the macro derates), so their lines are
+# hashed sorted.
 define hash_inputs
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo "$(3)"; } | sha256sum > $@.new
+	@{ for file in $(2); do [ -f $$file ] || { echo "$(1): input $$file is missing" >&2; exit 1; }; \
+		case $$file in \
+		$(RESULTS)/*.sdc) echo "$$(LC_ALL=C sort $$file | sha256sum | cut -d ' ' -f 1)  $$file" ;; \
+		*) sha256sum $$file ;; esac; done; echo "$(3)"; } > $@.inputs
+	@sha256sum < $@.inputs > $@.new && rm $@.inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
@@ -79,7 +86,10 @@ $(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
 		do-yosys-canonicalize do-yosys
 	touch $@
 
+# The netlist step's clean removes this stage's database too, so a netlist that comes out the
+# same still needs the stage run again. Its hash file is dropped then, which forces that.
 $(STAMPS)/synth.hash: $(STAMPS)/netlist.done FORCE
+	@[ -f $(RESULTS)/1_synth.odb ] && [ -f $(RESULTS)/1_synth.sdc ] || rm -f $@
 	$(call hash_inputs,synth,$(RESULTS)/1_2_yosys.v flow/config.mk $(CONSTRAINTS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
