@@ -59,7 +59,8 @@ module coniston_tb;
   logic [9:0]   csr_addr;
   logic [31:0]  csr_wdata;
   logic [31:0]  csr_rdata;
-  logic         scan_mode;
+  logic         scan_mode = 1'b0;
+  logic         scan_mode_request = 1'b0;  // written by the run steps
   logic         scan_en;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
@@ -324,6 +325,15 @@ module coniston_tb;
     forever begin
       @(reg_rst_n_request);
       reg_rst_n = reg_rst_n_request;
+    end
+  end
+
+  // scan_mode has the same copy. Gate-level runs showed a decomposed reset bypass mux left half
+  // updated for a whole cycle after a write from a class method, which cleared every register.
+  initial begin
+    forever begin
+      @(scan_mode_request);
+      scan_mode = scan_mode_request;
     end
   end
 
@@ -1358,7 +1368,7 @@ module coniston_tb;
       csr_write = 0;
       csr_addr = '0;
       csr_wdata = '0;
-      scan_mode = 0;
+      scan_mode_request = 0;
       scan_en = 0;
       scan_in = '0;
 
@@ -2935,7 +2945,7 @@ module coniston_tb;
       count_ready(functional);
       wait_cycles(10);
       phase("core reset with scan_mode");
-      scan_mode = 1;
+      scan_mode_request = 1;
       wait_cycles(4);
       core_reset(0.3, 4, 0.5);
       count_ready(bypass);
@@ -2947,7 +2957,7 @@ module coniston_tb;
       // load or reset there. Every domain holds a message end across the pulse, checked by traffic once
       // scan_mode is low again.
       phase("core reset pulse across a falling edge with scan_mode");
-      scan_mode = 0;
+      scan_mode_request = 0;
       wait_cycles(4);
       core_reset(0.3, 4, 0.5);
       wait_cycles(10);
@@ -2958,7 +2968,7 @@ module coniston_tb;
         send_write(d, CLASS_NEAR0, {data_base[45:24], 12'(d), ends[d]}, 1);
       end
       wait_quiet();
-      scan_mode = 1;
+      scan_mode_request = 1;
       wait_cycles(4);
       @(posedge clk);
       #(0.3 * period_ns);
@@ -2966,7 +2976,7 @@ module coniston_tb;
       #(0.4 * period_ns);
       rst_n_request = 1;
       wait_cycles(4);
-      scan_mode = 0;
+      scan_mode_request = 0;
       wait_cycles(4);
       for (int d = 0; d < domains; d++) begin
         send_write(d, CLASS_NEAR0, {data_base[45:25], 1'b1, 12'(d), ends[d]});
@@ -2979,7 +2989,7 @@ module coniston_tb;
       // register reset release seen at csr_ack
       for (int mode = 0; mode < 2; mode++) begin
         phase(mode ? "register reset with scan_mode" : "register reset without scan_mode");
-        scan_mode = mode[0];
+        scan_mode_request = mode[0];
         csr_timed = 0;
         repeat (3) @(posedge reg_clk);
         #(2.0);
@@ -3010,7 +3020,7 @@ module coniston_tb;
 
       // functional reset, then traffic
       phase("traffic after a functional reset");
-      scan_mode = 0;
+      scan_mode_request = 0;
       wait_cycles(4);
       core_reset(0.3, 4, 0.5);
       wait_cycles(10);
