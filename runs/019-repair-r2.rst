@@ -98,12 +98,111 @@ The stage put the register on its retry list and started the second attempt, wit
 five wires taken off as well. The session ended during that attempt, so run r2 has no ECO result,
 final database or sign-off.
 
+Continued from the routed database
+==================================
+
+The build folder of run r2 was still on the machine in the next session, with every stage up to the
+router's filled database done. ``make signoff NUM_CORES=10 SYNTH_CORES=10 DRT_CORES=12`` was run in it
+again at commit c2c6787, whose RTL, flow and constraints are those of 3e96fdd. Only design.json's
+bench list had changed, which is in the netlist stage's hash, so synthesis ran again and gave a
+byte-identical netlist (the synthesis hash was unchanged). Its clean had removed ``1_synth.odb`` and
+``1_synth.sdc`` as well, which the skipped database step did not write again, so the floorplan hash
+changed and the floorplan stage stopped on the missing database. Commit ddfaeab mends the build: the
+database step reruns when its files are missing, the written SDC files are hashed by sorted lines,
+and a missing input stops the build. The database step then wrote ``1_synth.sdc`` with four macro
+derates in another order. Of the 24 orders, one gave the stored floorplan hash, and that file was
+written back with the stored stamp, so every later stage hash matched again and no stage reran.
+
+ECO pass 1 chose the same edits as before (714 hold buffers, 53 leaf splits, 354 output buffers
+moved, 1,341 cells edited). Its route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - result
+   * - 1
+     - stopped after 26 min on DRT-1231, SE of ``u_devq.g_entry[35].side[79]`` (as in the first session)
+   * - 2
+     - that register's 5 wires off as well; stopped after 35 min on DRT-1231, D of
+       ``u_gate.g_entry[19].side[25]``, another unedited SDFHx1 (R0, between an ICGx5 and an SDFHx1)
+   * - 3
+     - 10 wires off as well; round 0 done after 41 min with 44,763 violations, round 1 at 33,188
+       after 30% when it was stopped
+
+Besides the 2,748 changed nets, the route takes the wires off 6,107 nets of the 3,863 cells in the
+rows of the edits, and 8,800 nets rerouted among kept wires gave as many violations after round 0 as
+the whole block's first route (45,612). The pass would need about the main route's 2 h 34 min, and
+most likely a second pass, which the session could not hold, so the stage was stopped at 03:37.
+
+Final and sign-off without the ECO
+==================================
+
+``make signoff ECO=0`` then passed the routed database through the ECO stage unchanged, as that
+setting states in the stage's report, and ran the final stage, the sign-off and the project's
+scripts. The final picture is the routed one above (the same database). Sign-off, SS / TT / FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - verdict
+     - SIGNOFF FAIL, 23 checks pass; gatesim, slack, clocks, electrical and record fail
+   * - setup, ``func``
+     - +17.6 / +171.5 / +246.6 ps (worst at SS from the core reset synchronizer to a device-queue
+       sideband register)
+   * - hold, ``func``
+     - +13.6 / +7.3 / -8.4 ps; 66 of 55,657 endpoints miss at FF by 194.6 ps in all (the same in
+       ``shift``)
+   * - port skew, ``clk``
+     - 53.7 / 54.2 / 55.4 ps (limit 58.8), no port register over
+   * - clock pin slew at TT
+     - 75.3 ps at ``u_gate.next_slot[33]`` (limit 60), the only pin over; the ECO's leaf split takes
+       that leaf (``u_gate.next_clk_leaf15``)
+   * - data slew, capacitance
+     - 149 / 141 / 152 pins over 320 ps (worst 1.90 ns at SS on ``_071291_/B1``), one pin over its
+       capacitance in ``shift``; the ECO's repair_design and fan-out split work on these
+   * - routing, DRC, LVS
+     - 0 opens, 0 shorts, 0 router violations; DRC deck clean; LVS clean
+   * - IR drop
+     - VDD 1.69%, VSS 1.43% (limit 2%), at the ``u_gate.u_required`` SRAM
+   * - power at TT, workload
+     - 75.34 mW
+   * - bench, coverage, mutants, equivalence, crossings
+     - pass (16 of 16 bench items, 54.42 GB/s, latency 4)
+   * - gate simulation
+     - 22 of 24; ``test=scan`` fails on the synthesized and the final netlist (below)
+   * - record
+     - 7 figures moved from release 1.0's (cell area 15,665 um2, power 75.34 mW, 71,682 synthesized
+       cells among them)
+
+The project's scripts on the final database: the cell-list report passes (81,386 cells, SLVT
+0.09%), ``check-floorplan-final`` passes (every instance by its box, 2,111 pin shapes, 123,750
+supply shapes and 2,315,813 signal wire shapes tested against the notch, none inside; utilization
+skipped there by rule, 63.3% in all), the four-state check passes (704 cycles), and the scan
+shift passes (16 chains of 1,613 to 1,614 flops, 1,638 shifts, 0 errors).
+
+In ``test=scan`` every register was cleared by a rising edge right after ``scan_mode`` rose, with
+``rst_n`` high, and the next host write went out as if its class were invalid::
+
+  BENCH FAIL scan: host write 338 of domain 0: path 1 expected 0 stag 0000 expected 3333 (cycle 8283, 9740220)
+
+A probe in a copy of the gate-level bench showed the netlist's reset bypass (``scan_mode ? rst_n :
+second_stage``, mapped as two AND terms) with only one term updated for a whole cycle after the
+testbench wrote ``scan_mode`` from a class method, so the reset read as asserted at the next edge.
+The testbench already copies the reset pins through module-level waiting loops for that Verilator
+behaviour; ``scan_mode`` now has the same copy (commit 7cdbbd2). The RTL evaluates the bypass as one
+expression, which is why the RTL bench passed. With the copy, ``signoff run signoff/coniston.toml
+--only bench,gatesim`` on run r2's synthesized and final netlists passed 16 of 16 and 24 of 24 items.
+
 What failed or went unchecked
 =============================
 
-- No sign-off of the repaired design: the run ended in ECO pass 1. Timing, slew, power, IR drop, DRC
-  and LVS of the repaired layout are not known; the routed setup and hold above are the ECO stage's
-  own two-corner view, not the sign-off's.
-- ``check-floorplan-final``, the clock-cell count and the views were not reached.
-- DRT-1231 stopped the ECO route once more on an SE pin of an SDFHx1 that no edit touched, as in g1
-  and g1b; the cause is still not found.
+- Not signed off. The ECO stage did not run to its end in either session, so hold at FF, data slew,
+  one clock pin's slew and the record fail in the sign-off of the routed database above.
+- The ECO route's DRT-1231 stops (two more this session, on SE and D pins of unedited SDFHx1 cells)
+  still have no found cause, and the neighbour clearing that was added against them makes the ECO
+  route as long as the main route on this design.
+- ``views-check``, ``clock-groups`` and ``clock-cells`` ran on a database without the ECO; their
+  figures are not hand-off figures.

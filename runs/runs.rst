@@ -343,12 +343,13 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - Gate and device-queue repair laid out: make signoff (run r2)
    * - r2
      - 3e96fdd
-     - the repaired RTL, ``make signoff`` on a clean clone; detailed route to no violation, ECO pass 1
-       stopped once on DRT-1231 and routing again when the session ended; no sign-off
-     - +19.6 routed before the ECO (stage's view, SS); +10.1 at global route
-     - 0 routed before the ECO
-     - -8.4 routed before the ECO (639 endpoints under 8 ps)
+     - the repaired RTL, ``make signoff`` on a clean clone; detailed route to no violation; ECO pass 1
+       stopped on DRT-1231 three times in two sessions and was not finished; final and sign-off with
+       ``ECO=0``: SIGNOFF FAIL (hold, slew, one clock pin, record, gate simulation)
+     - +17.6 (sign-off, SS); +10.1 at global route
+     - 0 (sign-off)
+     - -8.4 at FF (sign-off, 66 endpoints)
      - 0
-     - 0 (router, 26 rounds)
-     - 22,986 at placement
+     - 0 (router, 26 rounds); DRC and LVS clean by the sign-off
+     - 24,272 final (cell area 15,665 by the sign-off)
      - Gate and device-queue repair laid out: make signoff (run r2)

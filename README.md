@@ -19,16 +19,19 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 Release 1.0). Since then the RTL has been repaired for five faults found in the laid-out design: the
 completion gate's release rate, the head's judging clock, the device queue's rate, the register read
 at a core reset and the floorplan check (section "Gate and device-queue repair"). The repaired RTL
-(commit 3e96fdd; later commits change tests, documents and check scripts only) was laid out in run
-r2, `make signoff NUM_CORES=10 SYNTH_CORES=10` on a clean clone with an empty build folder, with the
-flow of release 1.1's clock tree, as far as the ECO stage's first pass: routed to no violation, setup
-+19.6 ps and hold -8.4 ps in the stage's own view. No sign-off covers the current RTL; the figures
-of the Release 1.0 section describe 73d02a3.
+(commit 3e96fdd; later commits change tests, documents, check scripts and the build's stage hashes
+only) was laid out in run r2 to a routed database with no violation. Its ECO stage did not finish
+(its route runs as long as the main route, below), so the sign-off ran on the routed database with
+`ECO=0` (`make signoff ECO=0` at c2c6787 in run r2's build folder): SIGNOFF FAIL, 23 checks pass,
+with setup met at every corner (+17.6 ps at SS), DRC, LVS and IR drop clean, and hold at FF (-8.4
+ps, 66 endpoints), data slew (149 pins at SS) and one clock pin's slew (75.3 ps at TT) failing,
+which the ECO stage is there to repair, and the record (figures moved from release 1.0's).
+Gate simulation of `test=scan` also failed there, on a testbench fault that commit 7cdbbd2 mends:
+with it, `signoff run --only bench,gatesim` on run r2's netlists passes 16 of 16 and 24 of 24 items. The figures of the Release 1.0 section describe 73d02a3.
 
-CI: `.ci/run` on a clean clone of 8fba810 (the repaired RTL with its tests and the new floorplan
-check) passed 15 of 15 steps in 37 minutes, with `CI_CORES=3` and `CI_SIGNOFF_JOBS=2` beside run r2's
-global and detailed route; the floorplan check printed the utilization miss as pending. Before the
-repair, clean clones of 7103a49 and 645b01f passed in 21.1 and 23.9 minutes.
+CI: `.ci/run` on a clean clone of ddfaeab passed 15 of 15 steps in 49 minutes, with `CI_CORES=3`
+and `CI_SIGNOFF_JOBS=2` beside run r2's ECO route; the floorplan check printed the utilization miss
+as pending. Before the repair, clean clones of 7103a49 and 645b01f passed in 21.1 and 23.9 minutes.
 
 ## Gate and device-queue repair (run r2)
 
@@ -62,16 +65,44 @@ the one survivor is 97, the message-end mutant, proved equivalent by `make mutan
 
 ![Routed database before the ECO, run r2](runs/019-routed-r2.png)
 
-Layout (run r2, run record "Gate and device-queue repair laid out"): ended in the ECO stage. Synthesis gives
-71,691 cells (61,833 before the repair); the front and staging registers add about 2,060 flops and
-their selects. The tree step gave setup +18.1 ps and hold +4.7 ps on placement estimates with 2,163
-hold buffers, and global route no overflow (38.5% of tracks) and setup +10.1 ps after repair, with
-980 more hold buffers. Detailed route reached no violation after 2 h 34 min (26 rounds). The ECO
+Layout (run r2, run record "Gate and device-queue repair laid out"). Synthesis gives 71,691 cells
+(61,833 before the repair); the front and staging registers add about 2,060 flops and their
+selects. The tree step gave setup +18.1 ps and hold +4.7 ps on placement estimates with 2,163 hold
+buffers, and global route no overflow (38.5% of tracks) and setup +10.1 ps after repair, with 980
+more hold buffers. Detailed route reached no violation after 2 h 34 min (26 rounds). The ECO
 stage's first pass read the routed database at setup +19.6 ps (TNS 0, no swap needed) and hold -8.4
 ps on 639 endpoints, and chose 714 hold buffers, 53 clock-leaf splits and 354 output buffers moved
-to their pins. Its route stopped once on DRT-1231 (an SE pin of an unedited register) and the run
-ended during the second attempt, with the session. Run r2 therefore has no final database and no
-sign-off: the repaired design's sign-off timing, power, IR drop, DRC and LVS are not known.
+to their pins. In two sessions its route stopped three times on DRT-1231 (SE and D pins of unedited
+registers), and the third attempt of the second session met 44,763 violations after round 0, as
+many as the whole block's first route, because 6,107 neighbouring nets lose their wires with the
+2,748 edited ones. It was stopped there, and the sign-off ran on the routed database with `ECO=0`:
+
+| item | result (sign-off of run r2 without the ECO) |
+|---|---|
+| verdict | SIGNOFF FAIL: 23 checks pass; gatesim, slack, clocks, electrical, record fail |
+| setup, `func`, SS / TT / FF | +17.6 / +171.5 / +246.6 ps |
+| hold, `func`, SS / TT / FF | +13.6 / +7.3 / -8.4 ps (66 of 55,657 endpoints miss at FF, 194.6 ps in all) |
+| port skew of `clk` at SS | 53.7 ps (limit 58.8), no port register over |
+| clock pin slew at TT | 75.3 ps at `u_gate.next_slot[33]` (limit 60), the only pin over |
+| data slew at SS | 149 pins over 320 ps; one pin over its capacitance in `shift` |
+| routing, DRC, LVS | clean (0 opens, 0 shorts, 0 router violations) |
+| IR drop | VDD 1.69%, VSS 1.43% (limit 2%) |
+| power at TT, workload | 75.34 mW |
+| gate simulation | 22 of 24; `test=scan` fails on both netlists (testbench fault; 24 of 24 with 7cdbbd2) |
+| own scripts on the final database | cell list pass (81,386 cells, SLVT 0.09%), `check-floorplan-final` pass (no cell, pin, supply or signal shape in the notch), four-state check pass, scan shift pass (16 chains of 1,613 to 1,614 flops) |
+
+In `test=scan` the gate-level bench cleared every register at the edge after `scan_mode` rose: the
+testbench wrote `scan_mode` from a class method, after which Verilator left one of the two AND terms
+of the netlist's reset bypass stale for a cycle. The testbench already copies the reset pins
+through module-level loops for that behaviour, and `scan_mode` now has the same copy (7cdbbd2), with
+which the gate simulation passes 24 of 24 items on both netlists.
+
+Starting utilization (run record "Starting utilization after the repair: three attempts"): 57.8% at
+the start against 53 +- 2%, and the outline cannot grow (the `die_area_um2` goal is the present box).
+ABC's `&nf` mapper gave 56.47% (setup -31.3 ps at global placement), one device-queue staging
+register 56.67%, and the entry behind the gate's head without its CQE data 56.99%; the three together
+reach 54.55%, inside the target, at -107.5 ps at global placement. None is laid out; the patches are
+kept in `runs/020-area/` against ddfaeab.
 
 ## Release 1.1 (stopped)
 
@@ -176,18 +207,18 @@ among its sign-off checks.
 
 Open:
 
-- The repaired RTL (3e96fdd) is not signed off: run r2 ended in the ECO stage's first pass (section
-  above). The next step is `make signoff` on a clean clone of the current commit, then a sign-off
-  with `--record` to renew `runs/signoff.csv`, whose figures are release 1.0's.
+- The repaired RTL (3e96fdd) is not signed off: run r2's ECO stage did not finish, and the sign-off
+  of its routed database fails on hold at FF, data slew, one clock pin's slew and the record (table
+  above). These stand in `signoff/pending` with their figures. The next steps are an ECO that routes
+  in well under the main route's time (fewer edits reaching the router: hold and clock-leaf margins
+  set before detailed route, and less neighbour clearing), then `make signoff` and a sign-off with
+  `--record` to renew `runs/signoff.csv`, whose figures are release 1.0's.
 - Starting utilization: 57.8% of the L against 53 +- 2% (`make check-floorplan` on the global
-  placement of 3e96fdd). The outline was frozen at 53.3% for the 1.0 RTL, and the repair's front and
-  staging registers add about 2,050 flops (2,047 in run r2's netlist, about 880 um2 with their
-  selects), 3.6 points where 0.8 were left under 55%. The miss stands in `signoff/pending` as
-  `floorplan-utilization`, which the floorplan check prints as pending; no attempt to win the area
-  back elsewhere in the design has run.
+  placement of 3e96fdd), listed as `floorplan-utilization`. Of three attempts, the three together
+  reach 54.55% at -107.5 ps at global placement; none is laid out or verified beyond the bench.
 - The floorplan check leaves movable cells out on the global placement, which is not legal (16 stand
-  over the notch before legalization); it judges every instance on the final database in
-  `make signoff`, which has not yet run on a routed database.
+  over the notch before legalization); `check-floorplan-final` judged every instance of run r2's
+  final database and passed.
 - `read_edge` cannot fail in a zero-delay simulation, so the register read at a core reset (review
   row D26) rests on the reasoning in that row; the sign-off's crossing check does not judge
   reset-domain crossings.
@@ -197,11 +228,11 @@ Open:
 - Release 1.1 (stopped, above): g1b's sign-off failed on 11 data slews and one clock pin; its
   hold-buffer count (3,484 after the ECO stage's first pass) missed the target of 3,000. Review rows
   D18 to D22 stay open until the run named beside each has passed.
-- Setup at SS had 2.7 ps of margin in f5. The ECO stage now counts the SS port-reference offset for
-  setup (since e1e9c32), which f5 did not; no sign-off has yet followed that change.
-- The ECO stage's route stops on DRT-1231 (once in f5; four times in g1 and g1b and once in r2, each
-  on a scan pin of an unedited SDFHx1, costing 11.6 to 32 minutes of routing) and goes on by its retry list; the
-  cause is not found.
+- Setup at SS had 2.7 ps of margin in f5 and +17.6 ps in run r2's sign-off without the ECO, the first
+  sign-off since the ECO stage counts the SS port-reference offset for setup (e1e9c32).
+- The ECO stage's route stops on DRT-1231 (once in f5; four times in g1 and g1b and three times in
+  r2, each on a scan or data pin of an unedited SDFHx1, costing 11.6 to 35 minutes of routing) and
+  goes on by its retry list; the cause is not found.
 - The global route's parasitics read the long repeated gate-enable nets about 47 ps short of the
   extraction (g1), so the ECO stage repairs a setup drop of about 53 ps with threshold swaps (139 in
   g1's first pass).
