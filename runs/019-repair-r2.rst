@@ -181,7 +181,10 @@ The project's scripts on the final database: the cell-list report passes (81,386
 0.09%), ``check-floorplan-final`` passes (every instance by its box, 2,111 pin shapes, 123,750
 supply shapes and 2,315,813 signal wire shapes tested against the notch, none inside; utilization
 skipped there by rule, 63.3% in all), the four-state check passes (704 cycles), and the scan
-shift passes (16 chains of 1,613 to 1,614 flops, 1,638 shifts, 0 errors).
+shift passes (16 chains of 1,613 to 1,614 flops, 1,638 shifts, 0 errors), ``views-check`` passes
+at each corner and ``views-check-test`` fails its scaled model as it must. ``clock-cells`` fails:
+813 clock-network cells (at most 2,500) but 3,221 hold buffers against release 1.1's 3,000, before
+the ECO's 714 more. ``make signoff`` therefore ended with exit status 2.
 
 In ``test=scan`` every register was cleared by a rising edge right after ``scan_mode`` rose, with
 ``rst_n`` high, and the next host write went out as if its class were invalid::
@@ -205,4 +208,5 @@ What failed or went unchecked
   still have no found cause, and the neighbour clearing that was added against them makes the ECO
   route as long as the main route on this design.
 - ``views-check``, ``clock-groups`` and ``clock-cells`` ran on a database without the ECO; their
-  figures are not hand-off figures.
+  figures are not hand-off figures. The hold-buffer count (3,221) already misses release 1.1's
+  3,000 before the ECO's hold buffers.

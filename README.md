@@ -89,7 +89,7 @@ many as the whole block's first route, because 6,107 neighbouring nets lose thei
 | IR drop | VDD 1.69%, VSS 1.43% (limit 2%) |
 | power at TT, workload | 75.34 mW |
 | gate simulation | 22 of 24; `test=scan` fails on both netlists (testbench fault; 24 of 24 with 7cdbbd2) |
-| own scripts on the final database | cell list pass (81,386 cells, SLVT 0.09%), `check-floorplan-final` pass (no cell, pin, supply or signal shape in the notch), four-state check pass, scan shift pass (16 chains of 1,613 to 1,614 flops) |
+| own scripts on the final database | cell list pass (81,386 cells, SLVT 0.09%), `check-floorplan-final` pass (no cell, pin, supply or signal shape in the notch), four-state check pass, scan shift pass (16 chains of 1,613 to 1,614 flops), `views-check` pass at each corner; `clock-cells` fails on 3,221 hold buffers (at most 3,000; 813 clock-network cells pass), so `make signoff` exits 2 |
 
 In `test=scan` the gate-level bench cleared every register at the edge after `scan_mode` rose: the
 testbench wrote `scan_mode` from a class method, after which Verilator left one of the two AND terms
