@@ -29,9 +29,12 @@ which the ECO stage is there to repair, and the record (figures moved from relea
 Gate simulation of `test=scan` also failed there, on a testbench fault that commit 7cdbbd2 mends:
 with it, `signoff run --only bench,gatesim` on run r2's netlists passes 16 of 16 and 24 of 24 items. The figures of the Release 1.0 section describe 73d02a3.
 
-CI: `.ci/run` on a clean clone of ddfaeab passed 15 of 15 steps in 49 minutes, with `CI_CORES=3`
-and `CI_SIGNOFF_JOBS=2` beside run r2's ECO route; the floorplan check printed the utilization miss
-as pending. Before the repair, clean clones of 7103a49 and 645b01f passed in 21.1 and 23.9 minutes.
+CI: `.ci/run` on a clean clone of 7cdbbd2 (the testbench fix; later commits change documents, run
+records and `signoff/pending` only) passed 15 of 15 steps in 39 minutes, with `CI_CORES=3` and
+`CI_SIGNOFF_JOBS=2` beside run r2's sign-off scripts (ddfaeab, the build fix, passed in 49 minutes
+beside the ECO route); the floorplan check printed the utilization miss as pending. With the new
+pending rows, CI's early sign-off and its lock, design, bench and coverage sign-off were run again in
+that clone at 57d3f0e and passed. Before the repair, clean clones of 7103a49 and 645b01f passed in 21.1 and 23.9 minutes.
 
 ## Gate and device-queue repair (run r2)
 
