@@ -919,67 +919,6 @@ if {$phase eq "route"} {
   }
   puts $report "route: attempt with [llength $retry] instances' nets cleared as well ($cleared wires)"
 
-  # NEIGHBOURS OF THE EDITED CELLS
-  # On run f4's routed database the first attempt stopped on DRT-1231 at a register's D pin beside
-  # the edits: a new or moved cell had taken the room that the kept wires of its neighbours' nets
-  # left for that pin's access. Every signal net of each cell in the same row as a new, resized or
-  # moved cell, and within eco_clear_margin of it along the row, loses its wires before the first
-  # attempt, and keeps its guides. The router forms its pin access patterns along a row, from each
-  # cell and its neighbours there. Run f4's pass took the margin in both directions (about four rows
-  # above and below): 17 cells for each edit, and for f4b's 1,179 edits 30,551 nets, a third of the
-  # block, which its router met with 78,964 violations in round 0 and did not finish in 42 minutes.
-  set eco_clear_margin [ord::microns_to_dbu 1.0]
-  set bucket_size [ord::microns_to_dbu 10.0]
-  set buckets [dict create]
-  # SRAMs are no row's cells: their pins sit on M4 with their own access.
-  foreach inst [$block getInsts] {
-    if {[string match *FILLER* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} { continue }
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bucket_size}]} {$bx <= [$box xMax] / $bucket_size} {incr bx} {
-      for {set by [expr {[$box yMin] / $bucket_size}]} {$by <= [$box yMax] / $bucket_size} {incr by} {
-        dict lappend buckets "$bx $by" $inst
-      }
-    }
-  }
-  set in [open $moved_file r]
-  set moved [lsearch -all -inline -not [split [read $in] \n] {}]
-  close $in
-  set neighbours [dict create]
-  foreach name $moved {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { continue }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $eco_clear_margin}]
-    set y0 [$box yMin]
-    set x1 [expr {[$box xMax] + $eco_clear_margin}]
-    set y1 [$box yMax]
-    for {set bx [expr {$x0 / $bucket_size}]} {$bx <= $x1 / $bucket_size} {incr bx} {
-      for {set by [expr {$y0 / $bucket_size}]} {$by <= $y1 / $bucket_size} {incr by} {
-        if {![dict exists $buckets "$bx $by"]} { continue }
-        foreach other [dict get $buckets "$bx $by"] {
-          set obox [$other getBBox]
-          # Along the row the margin counts; across it the boxes must overlap, not only touch.
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] <= $y0 || [$obox yMin] >= $y1} { continue }
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-  set cleared_near 0
-  dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} { continue }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared_near
-      }
-    }
-  }
-  puts $report "route: [dict size $neighbours] cells in the row of [llength $moved] edited cells and within [ord::dbu_to_microns $eco_clear_margin] um of them along it; $cleared_near of their nets' wires taken off"
-  flush $report
-
   # The router's message (DRT-1231, a pin without access point) names the pin in the log only; the
   # Makefile reads it from there, puts the pin's instance on the retry list and runs this phase
   # again.

@@ -23,7 +23,7 @@ module coniston_gate (
   output logic [8:0]   required_tag1,    // to the query of tracker 1
   input  logic         passed0,
   input  logic         passed1,
-  output logic [8:0]   next_tag0,        // entry behind the head, to the second queries
+  output logic [8:0]   next_tag0,        // entry behind the head, else the entry written, to the second queries
   output logic [8:0]   next_tag1,
   input  logic         next_passed0,
   input  logic         next_passed1,
@@ -104,7 +104,8 @@ module coniston_gate (
   logic            head_data_load;
   logic            head_data_clk;
   logic            head_from_enqueue;
-  logic            head_untouched;        // entry bypassing into the head touched no path
+  logic            head_bypass;           // entry written this cycle goes straight to the head
+  logic            enqueue_ok;            // its conditions hold as it is written
   logic [511:0]    head_data;
   logic [3:0]      head_quarters;
   logic            head_sticky0;
@@ -418,23 +419,28 @@ module coniston_gate (
 
   // RELEASE CONDITION
   // Both front slots are judged in every clock, so an entry is judged from the clock after it enters
-  // a slot, and the entry behind a release is ready in the next clock. A passed path stays passed for
-  // its entry, because its tag can come round into the window again.
+  // a slot, and the entry behind a release is ready in the next clock if its CQE lands then. A passed
+  // path stays passed for its entry, because its tag can come round into the window again.
   assign required_tag0 = head_required[24:16];
   assign required_tag1 = head_required[15:7];
-  assign next_tag0 = next_required[24:16];
-  assign next_tag1 = next_required[15:7];
   assign flush_outstanding = flush_issued - flush_answered;
-  assign head_untouched = enqueue_touched == 3'd0;
 
-  // An untouched entry that bypasses into the head is ready at once
+  // With no entry behind the head, the second queries judge the entry being written, so one that
+  // bypasses into the head with its CQE is ready at once. Its flush read is pushed in the same cycle,
+  // so an entry that touched the device waits in the head.
+  assign next_tag0 = next_valid ? next_required[24:16] : enqueue_tag0;
+  assign next_tag1 = next_valid ? next_required[15:7] : enqueue_tag1;
+  assign head_bypass = head_load && head_from_enqueue;
+  assign enqueue_ok = !enqueue_touched[2] && (!enqueue_touched[0] || next_passed0)
+                   && (!enqueue_touched[1] || next_passed1);
+
   always_comb begin
     if (head_stays) begin
       release_ready_next = head_ok && head_data_valid_next;
     end else if (next_valid) begin
       release_ready_next = next_ok && head_data_valid_next;
     end else begin
-      release_ready_next = head_load && head_from_enqueue && head_untouched;
+      release_ready_next = head_bypass && enqueue_ok;
     end
   end
 
@@ -458,8 +464,8 @@ module coniston_gate (
         head_sticky0 <= head_sticky0 || passed0;
         head_sticky1 <= head_sticky1 || passed1;
       end else begin
-        head_sticky0 <= next_valid && (next_sticky0 || next_passed0);
-        head_sticky1 <= next_valid && (next_sticky1 || next_passed1);
+        head_sticky0 <= next_valid && next_sticky0 || (next_valid || head_bypass) && next_passed0;
+        head_sticky1 <= next_valid && next_sticky1 || (next_valid || head_bypass) && next_passed1;
       end
       next_sticky0 <= next_valid && !next_load && head_stays && (next_sticky0 || next_passed0);
       next_sticky1 <= next_valid && !next_load && head_stays && (next_sticky1 || next_passed1);
