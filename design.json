@@ -28,7 +28,7 @@
             "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=acks", "+test=ordering",
                          "+test=stalls,device_restart,device_flush",
-                         "+test=release,release_burst,release_mix,stale_tag,release_hiccup,release_full",
+                         "+test=release,release_burst,release_mix,stale_tag,release_hiccup,release_full,release_acked",
                          "+test=errcap", "+test=core_reset", "+test=reg_reset", "+test=read_reset,read_edge",
                          "+test=registers", "+test=scan", "+test=domains"]},
   "spec": "doc/plan.rst",

@@ -3499,6 +3499,129 @@ module coniston_tb;
       drain_and_check();
     endtask
 
+    // Sends completion entries of domains 0 to 99 on consecutive beats, each ready as soon as it is judged,
+    // and checks that they are taken and released at one per clock after the first.
+    task automatic completion_burst(string what);
+      longint count;
+      longint gap;
+      longint widest;
+      int     widest_after;
+      real    stream;
+      real    rate;
+      log_edges = 1;
+      accept_edges.delete();
+      release_edges.delete();
+      count = model.releases;
+      for (int d = 0; d < 100; d++) begin
+        send_cqe(d, 2, 4);
+      end
+      wait_released(int'(count) + 100, 1000);
+      stream = 100.0 / real'(accept_edges[99] - accept_edges[0] + 1);
+      rate = 99.0 / real'(release_edges[99] - release_edges[0]);
+      widest = 0;
+      widest_after = 0;
+      for (int i = 1; i < 100; i++) begin
+        gap = release_edges[i] - release_edges[i - 1];
+        if (gap > widest) begin
+          widest = gap;
+          widest_after = i - 1;
+        end
+      end
+      $display("100 entries of %s: accepted at edges %0d to %0d, %.3f beats per clock; released at edges %0d to %0d, %.3f per clock, widest gap %0d clocks after release %0d",
+               what, accept_edges[0], accept_edges[99], stream, release_edges[0], release_edges[99], rate,
+               widest, widest_after);
+      if (stream < 0.98) begin
+        miss($sformatf("100 completion entries of %s on consecutive beats are taken at %.3f beats per clock, expected at least 0.98",
+                       what, stream));
+      end
+      if (rate < 0.98) begin
+        miss($sformatf("100 completion entries of %s are released at %.3f per clock with a widest gap of %0d clocks, expected at least 0.98",
+                       what, rate, widest));
+      end
+      log_edges = 0;
+      wait_quiet();
+    endtask
+
+    // COMPLETIONS OF ACKNOWLEDGED DOMAINS
+    // Domains 0 to 99 each write once, on path 0 (class 1) or path 1 (class 0, left invalid), and every write
+    // is acknowledged before their entries arrive. Such an entry is ready as soon as it is judged, as one of an
+    // untouched domain is, so a burst of them must keep one beat per clock. The second part sends four entries
+    // and then four writes, each entry of the domain written 64 writes earlier, and half the beats being
+    // entries must run at one beat per clock (Coniston-CIS interface, Completion release). The untouched
+    // burst after a core reset is the reference.
+    task automatic test_release_acked();
+      longint start_releases;
+      longint releases;
+      int     queued;
+      int     written;
+      real    stream;
+      real    device;
+      real    rate;
+      program_class(1, 0, 1, 16'h1111, 0);
+      program_class(2, 0, 0, 16'h2222, 8);
+      wait_cycles(20);
+      start_releases = host_releases;
+
+      // acknowledged 4 and credited 2 clocks after launch
+      ack_delay_min = 2;
+      ack_delay_max = 2;
+
+      // one acknowledged write per domain
+      phase("one write in each of domains 0 to 99, all acknowledged");
+      for (int d = 0; d < 100; d++) begin
+        send_write(d, d % 2 ? 0 : 1, data_base + 46'(d));
+      end
+      wait_quiet();
+      wait_cycles(50);
+      for (int d = 0; d < 100; d++) begin
+        if (model.touched[d] != 3'(d % 2 ? 2 : 1)) begin
+          fail($sformatf("bench: domain %0d touched %b after its write", d, model.touched[d]));
+        end
+      end
+
+      phase("100 completion entries of acknowledged domains on consecutive beats");
+      completion_burst("acknowledged domains");
+
+      // four entries, then four writes
+      phase("four completion entries and four writes, repeated");
+      queued = 0;
+      written = 0;
+      for (int group = 0; group < 128; group++) begin
+        for (int i = 0; i < 4; i++) begin
+          send_cqe(queued % domains, 2, 4);
+          queued++;
+        end
+        for (int i = 0; i < 4; i++) begin
+          send_write((64 + written) % domains, written % 2 ? 0 : 1, data_base + 46'h1000 + 46'(written));
+          written++;
+        end
+      end
+      wait_cycles(200);
+      releases = host_releases;
+      measure_rates(600, stream, device);
+      rate = real'(host_releases - releases) / 600.0;
+      $display("four entries then four writes: %.3f beats per clock (%.1f GB/s) and %.3f releases per clock over 600 clocks, %0d entries waiting",
+               stream, stream * 64.0 / period_ns, rate, model.gate.size());
+      if (stream < 0.98) begin
+        miss($sformatf("four completion entries alternating with four writes run at %.3f beats per clock, expected at least 0.98",
+                       stream));
+      end
+      wait_quiet();
+
+      // untouched domains after a core reset
+      phase("core reset, then 100 completion entries of untouched domains");
+      core_reset(0.37, 3, 0.61);
+      wait (rst_n === 1'b1);
+      program_class(2, 0, 0, 16'h2222, 8);
+      wait_cycles(20);
+      completion_burst("untouched domains");
+
+      if (host_releases - start_releases != 100 + queued + 100) begin
+        fail($sformatf("%0d completion entries released, %0d sent", host_releases - start_releases, 100 + queued + 100));
+      end
+      drain_and_check();
+    endtask
+
     // DEVICE QUEUE AFTER A STALL
     // Device writes on every other beat fill the queue while dev_ready is low, and the port may then present a
     // beat on every clock, so the stream goes back to one beat per clock.
@@ -3820,6 +3943,7 @@ module coniston_tb;
         "stale_tag": steps.test_stale_tag();
         "release_hiccup": steps.test_release_hiccup();
         "release_full": steps.test_release_full();
+        "release_acked": steps.test_release_acked();
         "device_restart": steps.test_device_restart();
         "device_flush": steps.test_device_flush();
         "read_edge": steps.test_read_edge();
