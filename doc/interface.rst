@@ -469,7 +469,7 @@ read's sequence number.
 The head entry is released when every one of these holds:
 
 - for each touched host path, the stored tag lies outside that path's outstanding window, or has been
-  seen outside it while this entry was the head or the entry behind it
+  seen outside it while this entry was written into the head, was the head or the entry behind it
 - when touched[2] is set, its flush read has been answered
 - every earlier entry has been released
 
@@ -479,17 +479,20 @@ been answered. Entries leave strictly in arrival order. An entry whose domain to
 ready as soon as it is the head.
 
 The gate judges the head and the entry behind it in every clock, each from the clock after it reaches
-that place. An entry that enters an empty gate at edge E is judged from E, and the entry behind a
-release is ready in the clock after that release if its CQE was read ahead in a cycle without an entry
-write, so releases can leave on consecutive clocks. A head whose CQE was not read ahead waits for a
-read in a cycle without an entry write. A head whose conditions come to hold is launched at the
-earliest:
+that place. While no entry waits behind the head, it also judges the entry being written. An entry
+written straight into the head, into an empty gate or in the cycle in which the head leaves, takes its
+CQE with it and is ready at the next edge if its conditions hold as it is written, so such entries leave
+on consecutive clocks through the head alone. The entry behind a release is ready in the clock after
+that release only if its CQE lands in that clock, from a data-macro read in the cycle before, which must
+be a cycle without an entry write. Otherwise the new head waits for a read in a cycle without an entry
+write. A head whose conditions come to hold is launched at the earliest:
 
 - four edges after the edge that samples its last acknowledgement (judged one edge after sampling,
   retired one edge later, ready at the next)
 - three edges after the edge that samples its flush answer
-- two edges after the edge at which it enters an empty gate, or one edge after it when its domain
-  touched nothing
+- one edge after the edge at which it is written into the head when its conditions hold as it is
+  written, and two edges after it otherwise. An entry that touched the device is never ready as it is
+  written, since its flush read is issued in the same cycle.
 
 An entry that arrives while both the head and the entry behind it wait, or while an entry kept in the
 macros moves up, is kept in the entry macros. Such an entry moves up in a cycle without an entry write.

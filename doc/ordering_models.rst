@@ -288,7 +288,8 @@ port).
   domain state, and no later completion waits for it.
 - A passed bit of the head is set in any clock in which its required tag lies outside the window, is held
   until the head is released, and starts clear for the next head. The design also sets and holds it
-  while the entry waits directly behind the head, where the tag has retired just as surely.
+  while the entry waits directly behind the head, and in the cycle in which the entry is written
+  straight into the head, where the tag has retired just as surely.
 - An entry waits on a path at most until every write issued on that path before it became head has
   retired. It can wait that long even when its own write retired much earlier, because a tag more than
   512 issues old can lie inside the window again. The bench's reference model must accept a release that

@@ -122,18 +122,22 @@ leave, else the CQE of the entry landing from the 64x28 macro, else that of the 
 head takes its CQE from the written beat when it bypasses the macros, and from the data macros
 otherwise. Each entry kept in the macros so takes one write cycle and one read cycle of them.
 
-Completion entries written on consecutive clocks therefore bypass the macros while releases keep pace.
-An entry of a domain that touched nothing and bypasses into the head is ready at once, so such entries
-leave on consecutive clocks through the head alone. Entries that queued behind a waiting head move up
+While no entry waits behind the head, the second query port of each tracker judges the entry being
+written. An entry that bypasses into the head, into an empty gate or as the head leaves, carries its CQE
+and is ready at once if its conditions already hold, so completion entries of domains whose writes have
+retired, or that touched nothing, leave on consecutive clocks through the head alone and bypass the
+macros while releases keep pace. An entry that touched the device waits in the head, since its flush
+read is issued in the same cycle. Entries that queued behind a waiting head move up
 only in cycles without an entry write. The gate flags, from a register, every cycle in which the macros
 hold an entry and a front register is free for it or the head is ready, and every cycle in which the
 head has no CQE, and S3 then refuses a completion entry, so a queue in the macros moves up at least one
 entry in two clocks while completion entries arrive on every clock.
 
 Both front registers are judged in every clock, and a sticky passed bit is kept in either. Each tracker has a second query port for the entry
-behind the head, so that entry is ready in the clock after a release, once its CQE has landed, and
-releases can leave on consecutive clocks. A head is ready only with its CQE in the data register. An
-entry is judged from the clock after it enters a front register, so a stale tag is seen outside the
+behind the head, or for the entry being written while no entry is behind the head. The entry behind
+the head is ready in the clock after a release once its CQE has landed. A head is ready only with its CQE in the data register. An
+entry is judged from the clock after it enters a front register, and one that bypasses into the head
+also as it is written, so a stale tag is seen outside the
 window before a later write can take its index. The release is sent from the head's data register on
 path 0 with its own tag and credit. Once a path of an entry in a front register has passed,
 a sticky bit keeps it passed, so a head that waits through more than 512 issues cannot see its tag come
