@@ -21,7 +21,8 @@ Makefile target.
 Rows D23 to D27 come from faults found in the laid-out design: the gate's and device queue's rates, the
 head's judging, the register read at a core reset and the floorplan check. The rebuilt gate and device
 queue then had a review of their own (rows D28 to D30). Rows D31 and D32 come from the gate with a full
-queue in its macros and from the starting utilization that the repair raised.
+queue in its macros and from the starting utilization that the repair raised, and row D33 from
+completion entries on consecutive beats once the entry behind the head had lost its CQE in row D32.
 
 Rows D18 to D22 come from a review of the clock tree of run g1 (*Coniston-CIS design plan*, clk tree),
 worked through on its tree-step database (placement estimates, clock wires on M5) and its global-route
@@ -565,3 +566,20 @@ until the fix is made and the run named beside it has passed.
        for area with its ``&nf`` mapper. The register port's counters select their clear after the
        increment, so the address decode stays off the carry chain that the area mapping leaves.
      - ``check-floorplan`` on the global placement, with no pending entry for utilization.
+   * - D33
+     - Completion entries of domains whose writes had been acknowledged, on consecutive beats, left one
+       in two clocks. The entry behind the head keeps no CQE (row D32), and with an entry write in
+       every cycle no data-macro read landed at a release, so each new head waited for a read, for
+       which S3 refused a completion entry. 100 such entries were taken at 0.521 beats per clock and
+       released at 0.500 per clock, and four entries then four host writes ran at 0.727 beats per
+       clock. Entries of untouched domains, which were ready as they bypassed into the head, ran at
+       1.000.
+     - Blocks the throughput
+     - While no entry is behind the head, the second query port of each tracker judges the entry being
+       written, so an entry that bypasses into the head with its CQE is ready at the next edge whatever
+       paths it touched, and its sticky passed bits start from that judgement. An entry that touched
+       the device waits in the head, since its flush read is issued in the same cycle.
+     - ``test=release_acked``: 100 entries of acknowledged domains at 1.000 beats and 1.000 releases
+       per clock, four entries and four writes at 1.000 beats per clock, 100 entries of untouched
+       domains at 1.000. It failed on the earlier RTL (0.521 beats and 0.500 releases per clock, and
+       0.727).

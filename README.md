@@ -15,36 +15,36 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 
 ## Status
 
-**Not signed off at this commit.** The repaired design (review rows D23 to D32: the gate's release
+**Not signed off at this commit.** The repaired design (review rows D23 to D33: the gate's release
 rate, the head's judging clock, the device queue's rate, the register read at a core reset, the
-floorplan check, releases behind a full gate and the starting utilization) is in the RTL, tests and
-documents, and passes the sign-off's RTL checks (design, bench, coverage, mutants) at 9d505eb. Its
-layout, run r3, is in progress: synthesis, floorplan, placement, clock tree and global route are
-done (the global-route stage ran five times, since its hold repair never ended on one scan hop), and
-the figures below come from those stages. Detailed routing reached no violation in 1 h 55 min, and
-the ECO stage's first pass (130 threshold swaps, 635 hold buffers, 18 clock-leaf splits) is routing
-its edits; that route stopped twice on DRT-1231, and its third attempt, with 5,759 neighbouring
-nets' wires cleared, read 21,624 violations at 60% of its first round. No final database, sign-off, power or hand-off view of the
-repaired design exists yet. Release 1.0 (commit 73d02a3) is the last signed-off design (section
-Releases).
+floorplan check, releases behind a full gate, the starting utilization and completion entries of
+acknowledged domains on consecutive beats) is in the RTL, tests and documents, and passes the
+sign-off's RTL checks (lock, design, bench, coverage, mutants) at 4c6036b. Its layout, run r4, is a
+clean clone of 1c866b2 (the RTL of 4c6036b) and is in progress; the layout rows below name the stage
+that gave them. Run r3, the layout of the RTL before row D33, reached a routed database with no
+violation and stopped in its ECO stage's route (run record "Full-gate releases and the starting
+utilization laid out (r3)"). No final database, sign-off, power or hand-off view of the repaired
+design exists yet. Release 1.0 (commit 73d02a3) is the last signed-off design (section Releases).
 
 CI: `.ci/run` on a clean clone of 00ab743 passed 15 of 15 steps in 36 minutes (`CI_CORES=2`,
-`CI_SIGNOFF_JOBS=1`, beside run r3's detailed route). Later commits change documents and run records
-only.
+`CI_SIGNOFF_JOBS=1`, beside run r3's detailed route). It has not run on a clean clone of the RTL
+change of row D33 yet.
 
 ## Targets and results
 
-Figures are from the commit and run named in each row. Run r3 is `make signoff NUM_CORES=12
-SYNTH_CORES=12 DRT_CORES=12` on a clean clone of 9d505eb (run record "Full-gate releases and the
-starting utilization laid out").
+Figures are from the commit and run named in each row. Run r4 is `make signoff NUM_CORES=10
+SYNTH_CORES=10 DRT_CORES=12` on a clean clone of 1c866b2 (run record "Completion entries of
+acknowledged domains laid out (r4)"). Run r3 is `make signoff NUM_CORES=12 SYNTH_CORES=12
+DRT_CORES=12` on a clean clone of 9d505eb, the RTL before review row D33 (run record "Full-gate
+releases and the starting utilization laid out"); its rows stand until run r4 reaches their stage.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | sign-off bench, 9d505eb |
-| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | sign-off bench, 9d505eb |
-| bench runs | all pass | 16 of 16 items | sign-off bench, 9d505eb |
-| coverage | 90% of lines and branches | 100% and 100% | sign-off coverage, 9d505eb |
-| mutants | 85% of 30, 70% of 20 | 100% and 95%; the one survivor, 97 (message end), is proved equivalent by `make mutant-proof` | sign-off mutants, 9d505eb |
+| throughput (`bench_rx_gbps`) | at least 54.0 GB/s | 54.42 | sign-off bench, 4c6036b |
+| receive to host latency (`bench_rx_to_host_cycles`) | at most 6 | 4 | sign-off bench, 4c6036b |
+| bench runs | all pass | 16 of 16 items | sign-off bench, 4c6036b |
+| coverage | 90% of lines and branches | 100% (684 of 684) and 100% (299 of 299) | sign-off coverage, 4c6036b |
+| mutants | 85% of 30, 70% of 20 | 100% and 95%; the one survivor, 97 (message end), is proved equivalent by `make mutant-proof` | sign-off mutants, 4c6036b |
 | standard cells | about 50,000 | 55,557 synthesized at DOMAINS = 128 | synthesis, run r3 |
 | starting utilization over the L | 53 +- 2% | 54.7% (56.1% with the flow's port and placement buffers) | `make check-floorplan`, global placement, run r3 |
 | die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 267.3 x 178.2 um, unchanged | floorplan, run r3 |
@@ -55,11 +55,11 @@ starting utilization laid out").
 | routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -14.1 ps (TNS -192.1), +23.7 ps after 130 threshold swaps; hold -11.2 ps, 611 endpoints under 8 ps | ECO pass 1, run r3 |
 | signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r3 in progress |
 
-Rate tests of the completion gate and the device queue (sign-off bench, 9d505eb):
+Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b):
 
 | case | test | result |
 |---|---|---|
-| 40 completion entries on consecutive clocks | `release_burst` | first release 2 clocks after the first entry entered, then 1.00 per clock |
+| 40 completion entries on consecutive clocks | `release_burst` | first release 1 clock after the first entry entered, then 1.00 per clock |
 | host writes alternating with completion entries | `release_mix` | 1.000 beats per clock (54.4 GB/s) |
 | completion with a stale path-1 tag whose index is taken again one edge later | `stale_tag` | released after 2 clocks (257 with a write on every clock, by the forced slot) |
 | device writes every other beat, 300-clock `dev_ready` stall | `device_restart` | 0.999 beats per clock after the stall, device port 0.500 |
@@ -67,14 +67,19 @@ Rate tests of the completion gate and the device queue (sign-off bench, 9d505eb)
 | `rst_n` swept -200 to +200 ps around the edge of a register read | `read_edge` | every read whole before the reset or performed after it (cannot fail in zero-delay simulation, see Open) |
 | one held acknowledgement ahead of 300 completion entries | `release_hiccup` | 0.500 releases per clock, no gap over 3 clocks; 1.000 beats per clock with host writes between |
 | a full gate behind one held acknowledgement, completion entries on every beat, three in four, two in three | `release_full` | 0.500, 0.667 and 0.750 beats per clock (1/(2c)), 0.500 releases per clock |
+| 100 completion entries of acknowledged domains on consecutive beats; four entries then four writes; 100 entries of untouched domains | `release_acked` | 1.000 beats and 1.000 releases per clock; 1.000 beats per clock (54.4 GB/s); 1.000 and 1.000 |
 
 ## Open
 
-- The repaired design is not signed off: run r3 has to finish its route, ECO stage, final stage,
+- The repaired design is not signed off: run r4 has to finish its route, ECO stage, final stage,
   `make signoff` and a `--record` sign-off that renews `runs/signoff.csv`, whose figures are release
   1.0's. Until then `signoff/pending` keeps run r2's hold, slew, clock-slew and record rows.
 - Gate simulation of the final netlist, equivalence and crossings have not run on the repaired
-  design (they need run r3's final database); the synthesized netlist passes 12 of 12 gate-level runs.
+  design (they need run r4's final database); run r3's synthesized netlist, before row D33, passed
+  12 of 12 gate-level runs.
+- `release_acked` measures entries whose writes were acknowledged long before; no test aims at an
+  acknowledgement that retires in the very cycle in which an entry is written into the head, nor at
+  runs of more than four entries between writes, credit stalls or device beats in its mix.
 - `read_edge` cannot fail in a zero-delay simulation, so the register read at a core reset (review
   row D26) rests on the reasoning in that row; the sign-off's crossing check does not judge
   reset-domain crossings.
@@ -116,7 +121,9 @@ Rate tests of the completion gate and the device queue (sign-off bench, 9d505eb)
   SIGNOFF FAIL (run record "Clock tree 1.1: leaf drivers under one balanced tree"). Its clock tree is
   the one that runs r2 and r3 build. The `clock-cells` limits (at most 2,500 clock-network cells and
   3,000 hold buffers) belong to it and are reported by `make signoff` as its last step.
-- Every RTL change since release 1.0 has a failing test and a review row (D23 to D32).
+- Every RTL change since release 1.0 has a failing test and a review row (D23 to D33).
+- The patches of the three area attempts in `runs/020-area/` apply to commit ddfaeab (run record
+  "Starting utilization after the repair: three attempts"); they are outside the build and CI.
 
 ## Tools
 
