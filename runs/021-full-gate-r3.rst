@@ -209,3 +209,11 @@ What failed or went unchecked
 - Gate simulation ran on the synthesized netlist of run r3 only (12 of 12 runs pass; the final
   netlist's half of the check needs the final database). Equivalence and crossings have not run.
 
+
+Outcome
+=======
+
+The session stop ended the third attempt of the ECO route in round 0. Run r3 goes no further: review
+row D33 changed the gate's RTL (commit 1c866b2), and run r4 lays out that RTL from an empty build
+folder with an ECO route that clears only the changed nets (run record "Completion entries of
+acknowledged domains laid out (r4)").
