@@ -509,9 +509,12 @@ clock-cells-test:
 
 # SIGN-OFF
 # The command and the project's own scripts all run, and any failure fails the target.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	@status=0; \
-	signoff run signoff/coniston.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/coniston.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory cell-list-final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory xcheck-final || status=1; \
