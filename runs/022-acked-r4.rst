@@ -1,0 +1,104 @@
+=========================================================
+Completion entries of acknowledged domains laid out (r4)
+=========================================================
+
+Run r4 lays out the repaired RTL with the gate change of review row D33. It is ``make signoff
+NUM_CORES=10 SYNTH_CORES=10 DRT_CORES=12`` on a clean clone of commit 1c866b2, with an empty build
+folder. Later commits up to 4c6036b add the test and documents only.
+
+Completion entries of acknowledged domains
+==========================================
+
+``test=release_acked`` writes once in each of domains 0 to 99, waits until every write is
+acknowledged and then sends 100 completion entries of those domains on consecutive beats. It then
+repeats four completion entries and four host writes, each entry of the domain written 64 writes
+earlier, and after a core reset sends 100 entries of untouched domains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - required
+     - RTL of 53d7389
+     - 4c6036b
+   * - 100 entries of acknowledged domains
+     - 1 beat and 1 release per clock
+     - 0.521 beats, 0.500 releases per clock, widest gap 3 clocks
+     - 1.000 and 1.000, widest gap 1 clock
+   * - four entries, four writes
+     - 1 beat per clock
+     - 0.727 beats, 0.363 releases per clock
+     - 1.000 beats, 0.500 releases per clock
+   * - 100 entries of untouched domains
+     - 1 beat and 1 release per clock
+     - 1.000 and 1.000
+     - 1.000 and 1.000
+
+The entry behind the head holds no CQE since the area repair of row D32. With an entry written in
+every cycle the data macros never read, so each entry that moved up from behind the head waited for
+a read, and S3 refused a completion entry for it. Entries of untouched domains did not, because an
+entry that bypassed into the head with its CQE was made ready at once only when it touched nothing.
+Now, while no entry is behind the head, the second query port of each tracker judges the entry
+being written, from its own required tags, so any entry that bypasses into the head with its CQE is
+ready at the next edge if its writes have retired, and its sticky passed bits start from that
+judgement. An entry that touched the device still waits in the head, since its flush read is issued
+in the same cycle. The change is a 2:1 select on the 18 tag bits of the second queries and a few
+gates. Synthesis gave 55,925 cells (run r3: 55,557) and 18,833.8 um2 (18,800.6).
+
+Sign-off RTL checks on 4c6036b (``signoff run --only lock,design,bench,coverage,mutants``): lock,
+design 14 of 14, bench 16 of 16 (54.42 GB/s, latency 4), coverage 100% of 684 lines and 299
+branches, mutants 100% of 30 and 95% of 20 (survivor 97, proved by ``make mutant-proof``).
+``release_burst`` now sees its lone entry released one clock after it entered the gate, and
+``release_full`` keeps 0.500, 0.667 and 0.750 beats per clock.
+
+ECO route without neighbour clearing
+====================================
+
+Run r3's ECO pass cleared the wires of every net of the cells beside each edit (5,759 nets for 905
+edited cells), which made its route nearly a full route, and it still stopped on DRT-1231 twice. The
+ECO stage now clears only the nets whose pins changed, and the retry list of DRT-1231 pins stays.
+
+Stages
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run r3 (9d505eb)
+     - run r4 (1c866b2)
+   * - synthesized cells
+     - 55,557
+     - 55,925
+   * - starting utilization (``make check-floorplan``)
+     - 54.7%
+     - 54.8% (56.2% with 530 um2 of flow buffers), CHECK PASS
+   * - global placement, worst setup slack
+     - -41.7 ps
+     - -44.4 ps (TNS -99.9 ps)
+   * - after the placement resizer
+     - -43.3 ps
+     - -45.4 ps (TNS -103.2 ps)
+   * - after detailed placement
+     - -26.3 ps
+     - -39.3 ps (``dev_ready`` into ``u_devq.occupancy[5]``, ideal clocks)
+   * - tree step (placement estimates)
+     - setup +12.1 ps, hold +3.8 ps, 2,166 hold buffers
+     - setup +14.0 ps, hold +0.4 ps, 2,529 hold buffers (worst hold endpoints are device-queue scan
+       hops)
+   * - global route
+     - no overflow (35.2%); setup +10.8 ps; 515 hold buffers at the cap, hold 0.0 ps at FF
+     - no overflow (35.5%); setup +11.3 ps; 522 hold buffers at the cap, hold -15.9 ps at FF
+       (``u_devq.g_entry[0].side[81]`` SI)
+
+The global-route hold repair found 2,911 endpoints under its 15 ps margin (r3: 2,775). It brought the
+worst from -29.6 ps to -15.0 ps and the total from -2,326.9 ps to -185.2 ps in 200 iterations, and
+then added buffers without moving either figure until it reached its cap (RSZ-0060, caught) at 522.
+The stall is the one seen in run r3, now on device-queue scan hops (``u_devq.g_entry[6].side[27]``
+SI), whose hold requirement is over 200 ps, since the hop crosses from one gated leaf to another.
+What is left goes to the ECO stage.
+
+The make was stopped as detailed routing began and started again at d3246b3 (``make signoff
+NUM_CORES=10 SYNTH_CORES=10 DRT_CORES=12 SIGNOFF_ARGS=--record``), so that the sign-off at its end
+writes ``runs/signoff.csv``. Synthesis ran again for the new bench list in ``design.json`` and gave
+the same netlist, so no later stage ran again before the detailed route.

@@ -45,12 +45,12 @@ releases and the starting utilization laid out"); its rows stand until run r4 re
 | bench runs | all pass | 16 of 16 items | sign-off bench, 4c6036b |
 | coverage | 90% of lines and branches | 100% (684 of 684) and 100% (299 of 299) | sign-off coverage, 4c6036b |
 | mutants | 85% of 30, 70% of 20 | 100% and 95%; the one survivor, 97 (message end), is proved equivalent by `make mutant-proof` | sign-off mutants, 4c6036b |
-| standard cells | about 50,000 | 55,557 synthesized at DOMAINS = 128 | synthesis, run r3 |
-| starting utilization over the L | 53 +- 2% | 54.7% (56.1% with the flow's port and placement buffers) | `make check-floorplan`, global placement, run r3 |
-| die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 267.3 x 178.2 um, unchanged | floorplan, run r3 |
-| setup and hold after the clock tree | no negative slack | setup +12.1 ps, hold +3.8 ps (placement estimates), 2,166 hold buffers | tree step, run r3 |
+| standard cells | about 50,000 | 55,925 synthesized at DOMAINS = 128 | synthesis, run r4 |
+| starting utilization over the L | 53 +- 2% | 54.8% (56.2% with the flow's port and placement buffers) | `make check-floorplan`, global placement, run r4 |
+| die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 267.3 x 178.2 um, unchanged | floorplan, run r4 |
+| setup and hold after the clock tree | no negative slack | setup +14.0 ps, hold +0.4 ps (placement estimates), 2,529 hold buffers | tree step, run r4 |
 | gate simulation | all runs pass | synthesized netlist 12 of 12 runs; the final netlist not yet built | sign-off gatesim, run r3 |
-| global route | no overflow; no negative slack | no overflow (35.2% of resources); setup +10.8 ps, hold 0.0 ps at FF with 515 more hold buffers (the repair's cap) | global route, run r3, 499b84d |
+| global route | no overflow; no negative slack | no overflow (35.5% of resources); setup +11.3 ps; hold -15.9 ps at FF after 522 more hold buffers (the repair's cap; left to the ECO stage) | global route, run r4 |
 | detailed route | no violations | 0 after 10 rounds (47,554 after round 0), 1 h 55 min at 12 threads | detailed route, run r3, 499b84d |
 | routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -14.1 ps (TNS -192.1), +23.7 ps after 130 threshold swaps; hold -11.2 ps, 611 endpoints under 8 ps | ECO pass 1, run r3 |
 | signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r3 in progress |
