@@ -90,14 +90,17 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   that costs has not been measured.
 - The floorplan check leaves movable cells out on the global placement, which is not legal.
 - Release 1.1's clock-tree limits (`clock-cells`: at most 2,500 clock-network cells and 3,000 hold
-  buffers) are not part of this repair. Run r3's tree step alone placed 2,166 hold buffers, and
-  global route 515 more at its 15 ps margin (2,681 before detailed routing), so the hold-buffer limit
-  is likely to be missed once the ECO stage has added its own. Review rows
+  buffers) are not part of this repair. Run r4's tree step placed 2,529 hold buffers and global route
+  522 more (3,051 before detailed routing), so the hold-buffer limit is missed before the ECO stage
+  adds its own. Most go on scan hops between the gated leaves of the device queue's and gate's
+  entries, whose hold requirement exceeds 200 ps at FF; a scan order that keeps each hop within one
+  gated leaf would need far fewer. Review rows
   D18 to D22 stay open until the run named beside each has passed.
 - The global-route stage's hold repair does not end on this database: it stalls on one scan hop
-  (`u_issue.enqueue_data[75]` SI) and adds a buffer an iteration, whatever the margin or the
-  iteration cap. It is capped at 0.7% of the instances in buffers, and the ECO stage mends what is
-  left; the cause inside the repair is not found.
+  (`u_issue.enqueue_data[75]` SI in run r3, `u_devq.g_entry[6].side[27]` SI in run r4) and adds a
+  buffer an iteration, whatever the margin or the iteration cap. It is capped at 0.7% of the
+  instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r4); the cause
+  inside the repair is not found.
 - The ECO stage clears the wires of every net of the cells within 1 um of an edit along its row
   (5,759 nets for 905 edited cells in run r3), which makes its route nearly as large as a full
   route's first rounds; fewer neighbours need clearing for the ECO to end in reasonable time.
