@@ -92,8 +92,8 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
 - Release 1.1's clock-tree limits (`clock-cells`: at most 2,500 clock-network cells and 3,000 hold
   buffers) are not part of this repair. Run r4's tree step placed 2,529 hold buffers and global route
   522 more (3,051 before detailed routing), so the hold-buffer limit is missed before the ECO stage
-  adds its own. Most go on scan hops between the gated leaves of the device queue's and gate's
-  entries, whose hold requirement exceeds 200 ps at FF. A scan order that keeps each hop within one
+  adds its own. The worst hold endpoints at both stages are scan hops between the gated leaves of the
+  device queue's entries, whose hold requirement exceeds 200 ps at FF. A scan order that keeps each hop within one
   gated leaf might need fewer; it has not been tried. Review rows
   D18 to D22 stay open until the run named beside each has passed.
 - The global-route stage's hold repair does not end on this database: it stalls on one scan hop
