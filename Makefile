@@ -183,10 +183,7 @@ route: $(STAMPS)/route.done
 # swapping cells on the worst paths to a faster threshold flavour, which
 # changes no wire (flow/eco.tcl). Slew and capacitance are repaired again on
 # the global routes, hold misses get a buffer each, only new and resized cells
-# move, and only the nets that changed are routed again. Run r3's pass also
-# cleared the nets of every cell beside an edit (5,759 of them for 905 edited
-# cells), which made its route nearly a full one and did not keep DRT-1231 away,
-# so that clearing is gone. The stage reads the router's filled database
+# move, and only the nets that changed are routed again. The stage reads the router's filled database
 # and writes 5_route.odb, which the final stage reads, with the misses it
 # cannot mend written to its report. ECO=0 passes the routed database through
 # unchanged, and says so in the stage's report. The stage first ran through on
