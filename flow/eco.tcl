@@ -919,6 +919,44 @@ if {$phase eq "route"} {
   }
   puts $report "route: attempt with [llength $retry] instances' nets cleared as well ($cleared wires)"
 
+  # VIOLATIONS LEFT BY THE ROUTE
+  # The main route can end its rounds with a few violations that its repair kept meeting (two
+  # spacings to the notch's blockage in run r4). The nets that its report names are routed again
+  # from their guides, and those that the previous pass's route left, too.
+  set drc_nets [dict create]
+  foreach drc_file [list [file join $::env(REPORTS_DIR) 5_route_drc.rpt] [file join $::env(REPORTS_DIR) 5_eco_drc.rpt]] {
+    if {![file exists $drc_file]} {
+      if {[string match *5_route_drc.rpt $drc_file]} {
+        utl::error FLW 973 "ECO route: no detailed-route report $drc_file"
+      }
+      continue
+    }
+    set in [open $drc_file r]
+    foreach line [split [read $in] \n] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set drc_nets $name 1
+      }
+    }
+    close $in
+  }
+  set cleared_drc 0
+  set gone 0
+  foreach name [dict keys $drc_nets] {
+    set net [$block findNet $name]
+    # An edit can have removed the net
+    if {$net eq "NULL"} {
+      incr gone
+      continue
+    }
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared_drc
+    }
+  }
+  puts $report "route: [dict size $drc_nets] nets named in the route reports ($gone no longer in the database), $cleared_drc of their wires taken off"
+
   # The router's message (DRT-1231, a pin without access point) names the pin in the log only; the
   # Makefile reads it from there, puts the pin's instance on the retry list and runs this phase
   # again.
