@@ -102,3 +102,16 @@ The make was stopped as detailed routing began and started again at d3246b3 (``m
 NUM_CORES=10 SYNTH_CORES=10 DRT_CORES=12 SIGNOFF_ARGS=--record``), so that the sign-off at its end
 writes ``runs/signoff.csv``. Synthesis ran again for the new bench list in ``design.json`` and gave
 the same netlist, so no later stage ran again before the detailed route.
+   * - detailed route
+     - 0 violations after 10 rounds, 1 h 55 min
+     - 2 violations left at the cap (round 64), 1 h 36 min, 38.6 GB, design area 23,104 um2
+
+Detailed route, violations by round::
+
+  46,734  8,177  6,641  381  74  23  4  4  12  9  9  2 ... 2 (rounds 11 to 64)
+
+The two left are one M2 spacing, reported twice, between ``net2032`` and the notch's routing blockage
+at (160.37, 108.34) um, 13 nm left of the notch's west edge. The router met it in every round from
+round 11 on and stopped at its cap. The ECO stage's route now takes the wires off every net that the
+route's violation report names, so ``net2032`` is routed again from its guides with the edits
+(027d80c); the make was stopped in the ECO stage's first phase and started again at that commit.
