@@ -51,7 +51,7 @@ releases and the starting utilization laid out"); its rows stand until run r4 re
 | setup and hold after the clock tree | no negative slack | setup +14.0 ps, hold +0.4 ps (placement estimates), 2,529 hold buffers | tree step, run r4 |
 | gate simulation | all runs pass | synthesized netlist 12 of 12 runs; the final netlist not yet built | sign-off gatesim, run r3 |
 | global route | no overflow; no negative slack | no overflow (35.5% of resources); setup +11.3 ps; hold -15.9 ps at FF after 522 more hold buffers (the repair's cap; left to the ECO stage) | global route, run r4 |
-| detailed route | no violations | 0 after 10 rounds (47,554 after round 0), 1 h 55 min at 12 threads | detailed route, run r3, 499b84d |
+| detailed route | no violations | 2 left at the round cap (46,734 after round 0; both one M2 spacing to the notch blockage on `net2032`, routed again by the ECO stage), 1 h 36 min at 12 threads | detailed route, run r4 |
 | routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -14.1 ps (TNS -192.1), +23.7 ps after 130 threshold swaps; hold -11.2 ps, 611 endpoints under 8 ps | ECO pass 1, run r3 |
 | signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r3 in progress |
 
