@@ -115,3 +115,46 @@ at (160.37, 108.34) um, 13 nm left of the notch's west edge. The router met it i
 round 11 on and stopped at its cap. The ECO stage's route now takes the wires off every net that the
 route's violation report names, so ``net2032`` is routed again from its guides with the edits
 (027d80c); the make was stopped in the ECO stage's first phase and started again at that commit.
+
+ECO stage, pass 1
+=================
+
+From the stage's report::
+
+  routed: setup WNS -19.1 ps, TNS -150.7 ps, hold WNS -28.5 ps
+  round 1: 178 cells one flavour faster; after round 1: setup WNS 12.2 ps, TNS 0.0 ps
+  hold: 764 endpoints under 8.0 ps, 764 to buffer
+  apply: 80 pins over the slew limit on the extraction; 4 nets split by fan-out (20 buffers)
+  apply: 3 output port buffers farther than 15.0 um from their pins; 3 moved to their pins
+  apply: 28 delay buffers ahead of early port registers, 6 late port registers moved one level up
+  apply: 6 clock leaf nets over 65.0 ps at the slow corner split in two
+  apply: 995 cells new, resized or moved
+  apply: 790 hold buffers (BUFx2_ASAP7_75t_R), 1995 nets to route again
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass 1
+     - run r3
+     - run r4
+   * - routed hold WNS at FF
+     - -11.2 ps
+     - -28.5 ps
+   * - hold endpoints under 8 ps
+     - 611
+     - 764
+   * - edited cells
+     - 905
+     - 995
+   * - hold buffers
+     - 635
+     - 790
+   * - nets routed again
+     - 1,823 and 5,759 neighbours' nets
+     - 1,995
+   * - ECO route, round 0
+     - 21,624 violations at 60%, 35 GB
+     - 7,519 violations, 15 minutes with pin access, 36.8 GB
+
+The routed hold is worse than in run r3 because the global-route repair stopped at its cap with
+-15.9 ps left. The route passed pin access without DRT-1231 in its first attempt.

@@ -357,11 +357,22 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 9d505eb; 499b84d from global route
      - releases behind a full gate and the area repair, ``make signoff`` on a clean clone; the
        global-route stage's hold repair stuck on one endpoint and the stage ran five times from the
-       tree database
-     - +12.1 at the tree step (placement estimates)
-     - 0 at the tree step
-     - +3.8 at the tree step
-     - \-
-     - \-
+       tree database; stopped in the ECO stage's route
+     - -14.1 routed (the ECO stage's extraction)
+     - -192.1 routed
+     - -11.2 routed
+     - 0
+     - 0 after detailed route
      - 22,677 at the tree step
      - Full-gate releases and the starting utilization laid out (r3)
+   * - r4
+     - 1c866b2; d3246b3 from detailed route, 027d80c from the ECO stage
+     - entries of acknowledged domains (row D33), ``make signoff SIGNOFF_ARGS=--record`` on a clean
+       clone; in the ECO stage at this row's commit
+     - -19.1 routed (the ECO stage's extraction)
+     - -150.7 routed
+     - -28.5 routed
+     - 0
+     - 2 after detailed route (one M2 spacing to the notch blockage)
+     - 23,104 after detailed route
+     - Completion entries of acknowledged domains laid out (r4)
