@@ -20,15 +20,17 @@ rate, the head's judging clock, the device queue's rate, the register read at a 
 floorplan check, releases behind a full gate, the starting utilization and completion entries of
 acknowledged domains on consecutive beats) is in the RTL, tests and documents, and passes the
 sign-off's RTL checks (lock, design, bench, coverage, mutants) at 4c6036b. Its layout, run r4, is a
-clean clone of 1c866b2 (the RTL of 4c6036b) and is in progress; the layout rows below name the stage
-that gave them. Run r3, the layout of the RTL before row D33, reached a routed database with no
-violation and stopped in its ECO stage's route (run record "Full-gate releases and the starting
-utilization laid out (r3)"). No final database, sign-off, power or hand-off view of the repaired
-design exists yet. Release 1.0 (commit 73d02a3) is the last signed-off design (section Releases).
+clean clone of 1c866b2 (the RTL of 4c6036b) and is in its ECO stage: detailed routing ended with two
+violations at its round cap, and the ECO stage's first pass (790 hold buffers, 178 threshold swaps)
+is routing its edits, in its second attempt after DRT-1231 stopped the first in its third round.
+The layout rows below name the stage that gave them. Run r3, the layout of the RTL before row D33,
+stopped in its ECO stage's route. No final database, sign-off, power or hand-off view of the
+repaired design exists yet. Release 1.0 (commit 73d02a3) is the last signed-off design (section
+Releases).
 
-CI: `.ci/run` on a clean clone of 00ab743 passed 15 of 15 steps in 36 minutes (`CI_CORES=2`,
-`CI_SIGNOFF_JOBS=1`, beside run r3's detailed route). It has not run on a clean clone of the RTL
-change of row D33 yet.
+CI: `.ci/run` on a clean clone of 03eaab8 (the RTL, test and documents of row D33) passed 15 of 15
+steps in 39 minutes (`CI_CORES=2`, `CI_SIGNOFF_JOBS=1`, beside run r4's placement). Later commits
+change the ECO script, the arguments of `make signoff`, documents and run records.
 
 ## Targets and results
 
@@ -52,8 +54,8 @@ releases and the starting utilization laid out"); its rows stand until run r4 re
 | gate simulation | all runs pass | synthesized netlist 12 of 12 runs; the final netlist not yet built | sign-off gatesim, run r3 |
 | global route | no overflow; no negative slack | no overflow (35.5% of resources); setup +11.3 ps; hold -15.9 ps at FF after 522 more hold buffers (the repair's cap; left to the ECO stage) | global route, run r4 |
 | detailed route | no violations | 2 left at the round cap (46,734 after round 0; both one M2 spacing to the notch blockage on `net2032`, routed again by the ECO stage), 1 h 36 min at 12 threads | detailed route, run r4 |
-| routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -14.1 ps (TNS -192.1), +23.7 ps after 130 threshold swaps; hold -11.2 ps, 611 endpoints under 8 ps | ECO pass 1, run r3 |
-| signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r3 in progress |
+| routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -19.1 ps (TNS -150.7), +12.2 ps after 178 threshold swaps; hold -28.5 ps, 764 endpoints under 8 ps | ECO pass 1, run r4 |
+| signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r4 in progress |
 
 Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b):
 
@@ -101,11 +103,11 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   buffer an iteration, whatever the margin or the iteration cap. It is capped at 0.7% of the
   instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r4); the cause
   inside the repair is not found.
-- The ECO stage clears the wires of every net of the cells within 1 um of an edit along its row
-  (5,759 nets for 905 edited cells in run r3), which makes its route nearly as large as a full
-  route's first rounds; fewer neighbours need clearing for the ECO to end in reasonable time.
-- The ECO stage's route stops on DRT-1231 on unedited pins (three times in run r2) and goes on by its
-  retry list; the cause is not found.
+- The ECO stage's route stops on DRT-1231 on unedited pins and goes on by its retry list, from the
+  edited database again, so each stop costs the attempt's time (run r4: 35 minutes, in its third
+  round). Every such pin so far is the D or SE pin of an SDFHx1 register of an entry array, on an
+  unchanged net; a probe of run r4's pin found no edited cell within 3 um of it and all its nets
+  wired. The cause is not found.
 - The global route's parasitics read long repeated gate-enable nets about 47 ps short of the
   extraction (run g1); the ECO stage repairs the drop with threshold swaps.
 - The cell count stays above the 50,000 of the requirements (55,557 synthesized at the lowest
