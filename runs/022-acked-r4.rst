@@ -158,3 +158,10 @@ From the stage's report::
 
 The routed hold is worse than in run r3 because the global-route repair stopped at its cap with
 -15.9 ps left. The route passed pin access without DRT-1231 in its first attempt.
+
+Round 1 of the route left 817 violations. In round 2, 35 minutes after the start, the route stopped on
+DRT-1231 at the D pin of ``u_devq.g_entry[10].side[110]``, an SDFHx1 register that no edit touched.
+A probe of the edited database found its five nets (clock leaf, QN, D with 43 pins, SE with 35, SI)
+all wired and none with an edited pin, and no edited cell within 3 um along its row and the rows
+above and below; its left neighbour is a 0.9 um gap from the row's end cap. The second attempt
+started from the edited database at 20:21, with that register's nets cleared as well.
