@@ -165,3 +165,29 @@ A probe of the edited database found its five nets (clock leaf, QN, D with 43 pi
 all wired and none with an edited pin, and no edited cell within 3 um along its row and the rows
 above and below; its left neighbour is a 0.9 um gap from the row's end cap. The second attempt
 started from the edited database at 20:21, with that register's nets cleared as well.
+
+The second attempt read 7,539 violations after round 0 and stopped on DRT-1231 in round 1, 34
+minutes in, at the D pin of ``u_devq.g_entry[22].side[33]``, another unedited device-queue register.
+The third attempt started at 20:55 with both registers' nets cleared.
+
+In the router's source, DRT-1231 is raised when a worker takes a pin into a net, which in the repair
+rounds it finds through the net's kept wires, and none of that pin's access points lies inside the
+worker's box. So a kept wire that meets a pin at a point that the ECO route's own pin access no
+longer lists, near a worker's edge, stops the route. The ECO route computes pin access again with
+the kept wires in place, while the main route computed it on an empty database; whether its access
+points differ from the main route's for these registers has not been checked. Two ways to test next:
+compare the access points that each pin access writes to the database for one failing register, and
+route the ECO with the main route's access points kept.
+
+What failed or went unchecked
+=============================
+
+- At this record's commit the ECO stage's first pass is in its third route attempt. The check
+  phase, any further pass, the final stage, the sign-off with ``--record``, the project's scripts
+  on the final database, the power figure and the hand-off views of run r4 are still to come, and
+  no figure here comes from a sign-off.
+- Gate simulation has not run on run r4's netlists.
+- The hold buffers before detailed routing (3,051) already exceed release 1.1's 3,000.
+- The global-route hold repair stalled again and stopped at its cap, with -15.9 ps left.
+- The two violations that the main route left are routed again by the ECO route; whether they
+  clear is not known yet.

@@ -22,7 +22,8 @@ acknowledged domains on consecutive beats) is in the RTL, tests and documents, a
 sign-off's RTL checks (lock, design, bench, coverage, mutants) at 4c6036b. Its layout, run r4, is a
 clean clone of 1c866b2 (the RTL of 4c6036b) and is in its ECO stage: detailed routing ended with two
 violations at its round cap, and the ECO stage's first pass (790 hold buffers, 178 threshold swaps)
-is routing its edits, in its second attempt after DRT-1231 stopped the first in its third round.
+is routing its edits, in its third attempt, after DRT-1231 stopped the first two in their second
+and third rounds.
 The layout rows below name the stage that gave them. Run r3, the layout of the RTL before row D33,
 stopped in its ECO stage's route. No final database, sign-off, power or hand-off view of the
 repaired design exists yet. Release 1.0 (commit 73d02a3) is the last signed-off design (section
@@ -107,7 +108,10 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   edited database again, so each stop costs the attempt's time (run r4: 35 minutes, in its third
   round). Every such pin so far is the D or SE pin of an SDFHx1 register of an entry array, on an
   unchanged net; a probe of run r4's pin found no edited cell within 3 um of it and all its nets
-  wired. The cause is not found.
+  wired. In the router's source the error is raised when a repair round takes a pin into a net
+  through the net's kept wires and none of the pin's access points lies inside the round's box; the
+  ECO route computes pin access again with the kept wires in place. Whether its access points
+  differ from the main route's for these pins has not been checked.
 - The global route's parasitics read long repeated gate-enable nets about 47 ps short of the
   extraction (run g1); the ECO stage repairs the drop with threshold swaps.
 - The cell count stays above the 50,000 of the requirements (55,557 synthesized at the lowest
