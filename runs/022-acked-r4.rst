@@ -170,7 +170,7 @@ The second attempt read 7,539 violations after round 0 and stopped on DRT-1231 i
 minutes in, at the D pin of ``u_devq.g_entry[22].side[33]``, another unedited device-queue register.
 The third attempt started at 20:55 with both registers' nets cleared.
 
-In the router's source, DRT-1231 is raised when a worker takes a pin into a net, which in the repair
+In a public version of the router's source, DRT-1231 is raised when a worker takes a pin into a net, which in the repair
 rounds it finds through the net's kept wires, and none of that pin's access points lies inside the
 worker's box. So a kept wire that meets a pin at a point that the ECO route's own pin access no
 longer lists, near a worker's edge, stops the route. The ECO route computes pin access again with

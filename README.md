@@ -108,7 +108,7 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   edited database again, so each stop costs the attempt's time (run r4: 35 minutes, in its third
   round). Every such pin so far is the D or SE pin of an SDFHx1 register of an entry array, on an
   unchanged net; a probe of run r4's pin found no edited cell within 3 um of it and all its nets
-  wired. In the router's source the error is raised when a repair round takes a pin into a net
+  wired. In a public version of the router's source the error is raised when a repair round takes a pin into a net
   through the net's kept wires and none of the pin's access points lies inside the round's box; the
   ECO route computes pin access again with the kept wires in place. Whether its access points
   differ from the main route's for these pins has not been checked.
