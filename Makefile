@@ -183,7 +183,8 @@ route: $(STAMPS)/route.done
 # swapping cells on the worst paths to a faster threshold flavour, which
 # changes no wire (flow/eco.tcl). Slew and capacitance are repaired again on
 # the global routes, hold misses get a buffer each, only new and resized cells
-# move, and only the nets that changed are routed again. The stage reads the router's filled database
+# move, and only the nets that changed are routed again, with every net whose pin the router
+# would now reach at another access point (flow/eco.tcl, pin access). The stage reads the router's filled database
 # and writes 5_route.odb, which the final stage reads, with the misses it
 # cannot mend written to its report. ECO=0 passes the routed database through
 # unchanged, and says so in the stage's report. The stage first ran through on
@@ -200,7 +201,11 @@ ECO_DRT_ITERATIONS ?= 64
 # pass: the same pins stopped the route in later passes again
 # (u_domain_state.domain[20].inverted[9] D in runs f4c and f4d,
 # u_devq.g_entry[9].address[19] D in f4d and f4e).
-ECO_ROUTE_ATTEMPTS ?= 6
+ECO_ROUTE_ATTEMPTS ?= 2
+# From this attempt of a pass on, the ECO's route takes the wires off every
+# signal net and routes the block again from the kept guides (run r4 stopped on
+# DRT-1231 at a new pin in each of its first two attempts, 35 minutes apiece).
+ECO_FULL_ROUTE_ATTEMPT ?= 2
 # A pass chooses its hold buffers and swaps before its clock moves and
 # re-route, which can leave new misses (run f4's first pass: hold -12.1 ps
 # on 74 endpoints before, -20.1 ps on 28 after). Each further pass starts
@@ -217,7 +222,7 @@ ECO_ROUTE_ATTEMPTS ?= 6
 ECO_PASSES ?= 5
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_PASSES=$(ECO_PASSES))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_PASSES=$(ECO_PASSES))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
@@ -229,10 +234,10 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 		rm -f $(RESULTS)/eco_route_retry.txt; \
 		for pass in $$(seq 1 $(ECO_PASSES)); do \
 			echo "pass $$pass" >> $(REPORTS)/eco.txt; \
-			for phase in choose apply route check; do \
+			for phase in choose access apply clear route check; do \
 				attempt=1; \
 				until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_REPORT=$(REPORTS)/eco.txt \
+					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_ATTEMPT=$$attempt ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_REPORT=$(REPORTS)/eco.txt \
 					ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
 					[ $$phase = route ] || exit 1; \
 					pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \

@@ -5,6 +5,12 @@
 #   apply   reads the same database afresh, makes the swaps, inserts the hold
 #           buffers, legalizes, takes the wires off the changed nets, routes
 #           them globally and writes 5_4_eco_edit.odb;
+#   access  reads the same database without its fillers, computes the router's
+#           pin access points as the route that made it had them, and writes them
+#           to eco_access.txt;
+#   clear   reads 5_4_eco_edit.odb, computes the access points again and takes
+#           the wires off every net with a pin whose access point changed
+#           (below), and writes 5_4_eco_edit.odb back;
 #   route   routes 5_4_eco_edit.odb in detail and writes 5_route.odb; the
 #           Makefile runs it again while it stops on a pin without access
 #           point (below);
@@ -24,7 +30,7 @@ source $::env(PROJECT_DIR)/flow/eco_port_balance.tcl
 source $::env(PROJECT_DIR)/flow/eco_port_buffers.tcl
 if {$phase eq "check"} {
   load_design 5_route.odb 5_route.sdc
-} elseif {$phase eq "route"} {
+} elseif {$phase eq "route" || $phase eq "clear"} {
   load_design 5_4_eco_edit.odb 5_route.sdc
 } else {
   load_design 5_4_eco_in.odb 5_route.sdc
@@ -887,6 +893,102 @@ if {$phase eq "apply"} {
   write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
 }
 
+# PIN ACCESS
+# The router chooses one access point for each pin, and it chooses them for a whole row of abutting
+# cells at once (a shortest path over the row's access patterns), with each pattern computed on the
+# first cell of its master, orientation and track offset. An edit in a row, or a resized cell that
+# was the first of its kind, can therefore move the access point of an unedited pin away from the
+# end of its kept wire. When a repair round then takes that pin in through the kept wire and no
+# access point lies inside the round's box, the route stops with DRT-1231 (a public version of the
+# router raises it there). Run r4's ECO route stopped so twice, on unedited registers with no edit
+# within 3 um. The access phase computes the access points of the unedited database, without
+# fillers, as its route had them; the clear phase computes them on the edited database and takes
+# the wires off each net that has a pin whose point changed, so that the router routes those nets
+# again from their guides. Each is a session of its own: the router keeps its own copy of the
+# design from its first command in a session.
+proc access_table {block} {
+  set table [dict create]
+  set ::access_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match *FILLER* [[$inst getMaster] getName]]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} { continue }
+      set points {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        # The point comes as a list of its x and y.
+        lappend points [list {*}[$ap getPoint] [[$ap getLayer] getName]]
+      }
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      dict set table $pin $points
+      dict set ::access_nets $pin [$net getName]
+    }
+  }
+  return $table
+}
+set access_file [file join $::env(RESULTS_DIR) eco_access.txt]
+
+if {$phase eq "access"} {
+  remove_fillers
+  pin_access
+  set table [access_table $block]
+  set with_point 0
+  dict for {pin points} $table {
+    if {[llength $points]} { incr with_point }
+  }
+  # A table without points would let the clear phase find no change anywhere.
+  if {$with_point < [dict size $table] / 2} {
+    utl::error FLW 974 "ECO access: only $with_point of [dict size $table] pins have an access point"
+  }
+  set out [open $access_file w]
+  dict for {pin points} $table {
+    puts $out [list $pin $points]
+  }
+  close $out
+  puts $report "access: [dict size $table] pins on nets, $with_point with an access point"
+}
+
+if {$phase eq "clear"} {
+  if {![file exists $access_file]} {
+    utl::error FLW 975 "ECO clear: no access table $access_file"
+  }
+  set before [dict create]
+  set in [open $access_file r]
+  foreach line [split [read $in] \n] {
+    if {$line eq ""} { continue }
+    if {[llength $line] != 2} {
+      utl::error FLW 976 "ECO clear: unread line in $access_file: $line"
+    }
+    dict set before {*}$line
+  }
+  close $in
+  pin_access
+  set after [access_table $block]
+  set changed_pins 0
+  set new_pins 0
+  set nets [dict create]
+  dict for {pin points} $after {
+    if {![dict exists $before $pin]} {
+      incr new_pins
+      continue
+    }
+    if {[dict get $before $pin] ne $points} {
+      incr changed_pins
+      dict set nets [dict get $::access_nets $pin] 1
+    }
+  }
+  set cleared 0
+  foreach name [dict keys $nets] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts $report "clear: [dict size $after] pins on nets, $new_pins new or renamed, $changed_pins with another access point; [dict size $nets] nets, $cleared of their wires taken off"
+  write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+}
+
 if {$phase eq "route"} {
   # A detailed route after an edit can stop with DRT-1231, a pin without an
   # access point, on a net that no edit touched, whose kept wire blocks the
@@ -918,6 +1020,23 @@ if {$phase eq "route"} {
     }
   }
   puts $report "route: attempt with [llength $retry] instances' nets cleared as well ($cleared wires)"
+
+  # A second stop in a pass costs a whole attempt again (run r4: 35 minutes each, on a new pin each
+  # time). From attempt ECO_FULL_ROUTE_ATTEMPT of a pass on, every signal net loses its wires and
+  # keeps its guides, so the router routes the whole block again with one pin access of its own.
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+  if {$attempt >= $::env(ECO_FULL_ROUTE_ATTEMPT)} {
+    set cleared_all 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} { continue }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared_all
+      }
+    }
+    puts $report "route: attempt $attempt routes every net again from its guides ($cleared_all wires taken off)"
+  }
 
   # VIOLATIONS LEFT BY THE ROUTE
   # The main route can end its rounds with a few violations that its repair kept meeting (two
