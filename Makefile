@@ -514,17 +514,19 @@ clock-cells-test:
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The project's scripts read only the final database and its views, so they run
+# one after another beside the sign-off (run r4's two took about 57 and 50
+# minutes in series); their log follows the sign-off's. Each script's failure
+# counts, and -k lets the rest run after one fails.
+SIGNOFF_SCRIPTS = cell-list-final check-floorplan-final xcheck-final scan-shift views-check \
+	views-check-test clock-groups clock-cells
+
 signoff: gds
-	@status=0; \
+	@status=0; mkdir -p $(REPORTS); \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) > $(REPORTS)/signoff_scripts.log 2>&1 & scripts=$$!; \
 	signoff run signoff/coniston.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory cell-list-final || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
-	$(MAKE) --no-print-directory xcheck-final || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
-	$(MAKE) --no-print-directory views-check-test || status=1; \
-	$(MAKE) --no-print-directory clock-groups || status=1; \
-	$(MAKE) --no-print-directory clock-cells || status=1; \
+	wait $$scripts || status=1; \
+	cat $(REPORTS)/signoff_scripts.log; \
 	exit $$status
 
 # CI

@@ -148,7 +148,7 @@ the models.
 | `make ci` | the test command: sign-off lock, design, bench, coverage and mutants, synthesis, cell-list report and its failing cases, the clock-cell count's failing cases, four-state check, placement with its checks, early sign-off, the mutant proof |
 | `make` | the flow to the final database and GDS in `build/coniston`, with the ECO stage between routing and final |
 | `make grt`, `make route` | global route with its repair; detailed route, with `DRT_CORES` threads (12), rounds up to index `DRT_ITERATIONS` (64, the flow's cap; the router stops when a round leaves no violation) and `DRT_ANTENNA_ROUNDS` antenna repairs after it (0, which skips them) |
-| `make signoff` | the full sign-off run and the project's own scripts on the final database: cell-list report, floorplan check (`check-floorplan-final`), four-state check, scan shift, hand-off views with their timing-model check (`views-check`, `views-check-test`), the clock-group report (`clock-groups`) and the clock-network count (`clock-cells`) |
+| `make signoff` | the full sign-off run and, beside it, the project's own scripts on the final database: cell-list report, floorplan check (`check-floorplan-final`), four-state check, scan shift, hand-off views with their timing-model check (`views-check`, `views-check-test`), the clock-group report (`clock-groups`) and the clock-network count (`clock-cells`) |
 | `make clock-cells` | the clock-network cell and hold-buffer counts of the final netlist against release 1.1's limits (`clock-cells-test` shows it failing on bad inputs) |
 | `make drop-estimate` | a static drop estimate of the grid on the placed database, at the sign-off's bump points |
 | `make model` | the Murphi models (outside CI) |
