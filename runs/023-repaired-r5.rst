@@ -1,0 +1,104 @@
+=====================================
+Repaired design laid out again (r5)
+=====================================
+
+Run r5 lays out the repaired RTL (review rows D23 to D33) from a clean clone of commit fd1d8aa, whose
+RTL is that of 1c866b2, with an empty build folder on a new machine. It is ``make signoff
+NUM_CORES=10 SYNTH_CORES=10 DRT_CORES=12 SIGNOFF_ARGS=--record``. The make was stopped once, when
+the detailed route had ended, and started again at c30aac8, which adds the ECO stage's access and
+clear phases (2fe4d76) and runs the project's scripts beside the sign-off; no stage before the ECO
+stage ran again.
+
+Stages up to the detailed route
+===============================
+
+With the same commands and thread counts, every stage up to the end of the detailed route gave run
+r4's figures again: 55,925 synthesized cells, global placement -44.4 ps (``-4.704e-10`` s in the
+placer's log), tree step setup +14.0 ps and hold +0.4 ps with 2,529 hold buffers, global route with
+no overflow (35.51% of resources), setup +11.3 ps, 522 hold buffers at the repair's cap and hold
+-15.9 ps at FF, and the detailed route's violations by round::
+
+  46,734  8,177  6,641  381  74  23  4  4  12  9  9  2 ... 2 (rounds 11 to 64)
+
+with the same M2 spacing between ``net2032`` and the notch's obstruction at (160.367, 108.342) um,
+reported twice. This machine is faster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run r4 (minutes)
+     - run r5 (minutes)
+   * - global placement
+     - 20
+     - 9
+   * - tree step
+     - 24
+     - 14
+   * - global route
+     - 25
+     - 22
+   * - detailed route (12 threads)
+     - 96
+     - 68 (38.6 GB)
+
+Pin access in the ECO route
+===========================
+
+The router chooses one access point for each pin. It chooses them for a whole row of abutting cells
+at once, as a shortest path over the row's access patterns, and computes each pattern on the first
+cell of its master, orientation and track offset. An edit can therefore move the access point of a
+pin that no edit touched. Run r4's ECO route stopped twice on DRT-1231 at such pins, and in a public
+version of the router's source that error is raised when a repair round takes a pin in through its
+net's kept wire and none of its access points lies inside the round's box.
+
+The ECO stage now has two more phases, each a session of its own (the router keeps its own copy of
+the design from its first command in a session):
+
+- ``access`` reads the pass's input without fillers, runs the router's pin access, and writes each
+  pin's access point (master-relative point and layer) to ``eco_access.txt``;
+- ``clear``, after ``apply``, runs pin access on the edited database and takes the wires off every
+  net with a pin whose point differs.
+
+A probe before the run, on run r5's placed database with three buffers resized and pin access run in
+two sessions, changed the points of the resized cells' pins only. In the ECO pass (below) the clear
+phase found 49 pins with another point, on 48 nets; 42 of those nets had lost their wires to the
+edits already, and 6 had kept them. These 6 are the kind of net on which run r4's route stopped.
+
+A second route attempt in a pass, after a DRT-1231 stop, now routes every net again from its
+guides (``ECO_FULL_ROUTE_ATTEMPT``, 2), so a stop costs at most one attempt.
+
+ECO stage, pass 1
+=================
+
+The choose and apply phases gave run r4's figures again. From the stage's report::
+
+  routed: setup WNS -19.1 ps, TNS -150.7 ps, hold WNS -28.5 ps
+  round 1: 178 cells one flavour faster; after round 1: setup WNS 12.2 ps, TNS 0.0 ps
+  hold: 764 endpoints under 8.0 ps, 764 to buffer
+  access: 288684 pins on nets, 286099 with an access point
+  apply: 995 cells new, resized or moved
+  apply: 790 hold buffers (BUFx2_ASAP7_75t_R), 1995 nets to route again
+  clear: 290648 pins on nets, 1964 new or renamed, 49 with another access point; 48 nets, 6 of
+         their wires taken off
+
+The phases before the route took 4 minutes each (choose, access, apply, clear).
+
+The route's first attempt read 7,540 violations after round 0 (10 minutes) and 820 after round 1,
+and stopped on DRT-1231 in round 2, 26 minutes in, at the D pin of ``u_devq.g_entry[10].side[110]``:
+the same pin, in the same round, as run r4's first attempt. That register and its nets were not
+among those whose access point changed, so the changed access points are not the cause of this
+stop, and the cause is still not found. The second attempt took the wires off all 70,771 signal
+nets and routed the block again from the guides. It read::
+
+  48,505  8,714  6,920  488  142  108  60  34  29  29  13  6  6  2 ... 2
+
+and stopped at its cap after 1 h 04 min (37.7 GB), with one M2 spacing to the notch's obstruction
+reported twice, now at (160.367, 108.072) um. The check phase read::
+
+  after the ECO: setup WNS 8.4 ps, TNS 0.0 ps, hold WNS -14.4 ps
+  register clock pins over 65 ps at the slow corner: 12 (worst 65.6 ps); data pins over the slew limit: 33
+  endpoints left with negative slack: setup 0, hold 25
+
+The full route moved the wires of every net, so the hold and slew repairs chosen on the first route's
+wires no longer held everywhere, and a second pass began.
