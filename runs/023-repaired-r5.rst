@@ -102,3 +102,39 @@ reported twice, now at (160.367, 108.072) um. The check phase read::
 
 The full route moved the wires of every net, so the hold and slew repairs chosen on the first route's
 wires no longer held everywhere, and a second pass began.
+
+ECO stage, pass 2
+=================
+
+From the stage's report::
+
+  routed: setup WNS 8.4 ps, TNS 0.0 ps, hold WNS -14.4 ps
+  round 1: 20 cells one flavour faster; after round 1: setup WNS 22.2 ps, TNS 0.0 ps
+  hold: 137 endpoints under 8.0 ps, 137 to buffer
+  apply: 33 pins over the slew limit on the extraction; 2 nets split by fan-out (16 buffers):
+         net10980 (120 loads in 8 groups), net19135 (114 loads in 8 groups)
+  apply: 3 clock leaf nets over 65.0 ps at the slow corner split in two
+  apply: 177 cells new, resized or moved
+  apply: 139 hold buffers (BUFx2_ASAP7_75t_R), 344 nets to route again
+  clear: 291008 pins on nets, 360 new or renamed, 2 with another access point; 2 nets, 2 of their
+         wires taken off
+
+The incremental route stopped on DRT-1231 in round 0, at 10 to 20% of it and 6 minutes in, at two
+more unedited registers: the D pin of ``u_gate.g_entry[42].side[25]`` and the SE pin of
+``u_devq.g_entry[53].side[38]``. The second attempt routes every net again from the guides; it read 49,238 violations after round
+0.
+
+Pin access with and without wires
+=================================
+
+A probe ran the router's pin access on the global-route database (no wires) and on the routed,
+filled database with its fillers removed (every wire in place), two threads each, in sessions of
+their own, and compared each pin's preferred access point: all 288,684 pins on nets had the same
+point in both, the three stopping pins included (``u_devq.g_entry[10].side[110]`` D at (315, 153)
+on M2, ``u_gate.g_entry[42].side[25]`` D at (315, 117) on M2, ``u_devq.g_entry[53].side[38]`` SE at
+(1215, 81) on M1, master-relative, in nm). So the kept wires do not change the preferred access
+points either. In a public version of the router, round 0 of a route on a database with wires
+(its incremental mode) also finds the pins of each net through the net's kept wires in the worker's
+box, as its repair rounds do, while the main route's round 0 finds them by their access points
+only; that is the one difference between the two routes that this record can name, and it is not
+shown to be the cause.

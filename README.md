@@ -15,31 +15,28 @@ The specification is in `doc/plan.rst` and `doc/interface.rst`, integration note
 
 ## Status
 
-**Not signed off at this commit.** The repaired design (review rows D23 to D33: the gate's release
-rate, the head's judging clock, the device queue's rate, the register read at a core reset, the
-floorplan check, releases behind a full gate, the starting utilization and completion entries of
-acknowledged domains on consecutive beats) is in the RTL, tests and documents, and passes the
-sign-off's RTL checks (lock, design, bench, coverage, mutants) at 4c6036b. Its layout, run r4, is a
-clean clone of 1c866b2 (the RTL of 4c6036b) and is in its ECO stage: detailed routing ended with two
-violations at its round cap, and the ECO stage's first pass (790 hold buffers, 178 threshold swaps)
-is routing its edits, in its third attempt, after DRT-1231 stopped the first two in their second
-and third rounds.
-The layout rows below name the stage that gave them. Run r3, the layout of the RTL before row D33,
-stopped in its ECO stage's route. No final database, sign-off, power or hand-off view of the
-repaired design exists yet. Release 1.0 (commit 73d02a3) is the last signed-off design (section
-Releases).
+**The repaired design is not signed off.** The last finished, signed-off layout is release 1.0
+(commit 73d02a3, run f5). Its RTL predates review rows D23 to D33, so it still has every fault
+that they mend: completion entries written on consecutive clocks held back every release, and
+releases came at most one in four clocks (D23, D28); completion entries of acknowledged domains on
+consecutive beats released one in two clocks (D33); the device queue sent at most one entry in two
+clocks, and one in three once a stall had filled it (D25); with the gate full, releases ran at two
+in five clocks (D31); a stale path tag held the head for a later, unrelated write (D24); and a core
+reset at the edge of a register read could acknowledge a partly loaded read word (D26).
 
-CI: `.ci/run` on a clean clone of 03eaab8 (the RTL, test and documents of row D33) passed 15 of 15
-steps in 39 minutes (`CI_CORES=2`, `CI_SIGNOFF_JOBS=1`, beside run r4's placement). Later commits
-change the ECO script, the arguments of `make signoff`, documents and run records.
+The repaired RTL (unchanged since 1c866b2) passes the sign-off's RTL checks (lock, design, bench,
+coverage, mutants) at 4c6036b, and CI at 88455f9. Its layout, run r5 (a clean clone of fd1d8aa, with
+the ECO stage of 2fe4d76), has passed every stage to the ECO stage, which is in its second pass: each
+pass's incremental route stops on DRT-1231 at an unedited register's pin, and the full reroute that
+follows moves every wire, so each pass leaves new hold and slew misses for the next. No final
+database, sign-off, power figure or hand-off view of the repaired design exists.
 
 ## Targets and results
 
-Figures are from the commit and run named in each row. Run r4 is `make signoff NUM_CORES=10
-SYNTH_CORES=10 DRT_CORES=12` on a clean clone of 1c866b2 (run record "Completion entries of
-acknowledged domains laid out (r4)"). Run r3 is `make signoff NUM_CORES=12 SYNTH_CORES=12
-DRT_CORES=12` on a clean clone of 9d505eb, the RTL before review row D33 (run record "Full-gate
-releases and the starting utilization laid out"); its rows stand until run r4 reaches their stage.
+Figures are from the commit and run named in each row. Run r5 is `make signoff NUM_CORES=10
+SYNTH_CORES=10 DRT_CORES=12 SIGNOFF_ARGS=--record` on a clean clone of fd1d8aa, started again at
+c30aac8 when its detailed route had ended (run record "Repaired design laid out again (r5)"). Up to
+the end of the detailed route it gave run r4's figures again.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -48,15 +45,16 @@ releases and the starting utilization laid out"); its rows stand until run r4 re
 | bench runs | all pass | 16 of 16 items | sign-off bench, 4c6036b |
 | coverage | 90% of lines and branches | 100% (684 of 684) and 100% (299 of 299) | sign-off coverage, 4c6036b |
 | mutants | 85% of 30, 70% of 20 | 100% and 95%; the one survivor, 97 (message end), is proved equivalent by `make mutant-proof` | sign-off mutants, 4c6036b |
-| standard cells | about 50,000 | 55,925 synthesized at DOMAINS = 128 | synthesis, run r4 |
+| standard cells | about 50,000 | 55,925 synthesized at DOMAINS = 128 | synthesis, run r5 |
 | starting utilization over the L | 53 +- 2% | 54.8% (56.2% with the flow's port and placement buffers) | `make check-floorplan`, global placement, run r4 |
-| die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 267.3 x 178.2 um, unchanged | floorplan, run r4 |
-| setup and hold after the clock tree | no negative slack | setup +14.0 ps, hold +0.4 ps (placement estimates), 2,529 hold buffers | tree step, run r4 |
+| die area (`die_area_um2`, the box of the L) | at most 47,633 um2 | 267.3 x 178.2 um, unchanged | floorplan, run r5 |
+| setup and hold after the clock tree | no negative slack | setup +14.0 ps, hold +0.4 ps (placement estimates), 2,529 hold buffers | tree step, run r5 |
 | gate simulation | all runs pass | synthesized netlist 12 of 12 runs; the final netlist not yet built | sign-off gatesim, run r3 |
-| global route | no overflow; no negative slack | no overflow (35.5% of resources); setup +11.3 ps; hold -15.9 ps at FF after 522 more hold buffers (the repair's cap; left to the ECO stage) | global route, run r4 |
-| detailed route | no violations | 2 left at the round cap (46,734 after round 0; both one M2 spacing to the notch blockage on `net2032`, routed again by the ECO stage), 1 h 36 min at 12 threads | detailed route, run r4 |
-| routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -19.1 ps (TNS -150.7), +12.2 ps after 178 threshold swaps; hold -28.5 ps, 764 endpoints under 8 ps | ECO pass 1, run r4 |
-| signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r4 in progress |
+| global route | no overflow; no negative slack | no overflow (35.5% of resources); setup +11.3 ps; hold -15.9 ps at FF after 522 more hold buffers (the repair's cap; left to the ECO stage) | global route, run r5 |
+| detailed route | no violations | 2 left at the round cap (46,734 after round 0; both one M2 spacing to the notch's obstruction on `net2032`, routed again by the ECO stage), 1 h 08 min at 12 threads | detailed route, run r5 |
+| routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -19.1 ps (TNS -150.7), +12.2 ps after 178 threshold swaps; hold -28.5 ps, 764 endpoints under 8 ps | ECO pass 1, run r5 |
+| after the ECO stage's first pass (790 hold buffers; its route done in full after a DRT-1231 stop) | no negative slack, no slew miss | setup +8.4 ps; hold -14.4 ps on 25 endpoints; 45 pins over their slew limit (12 register clock pins over 65 ps at SS); the router's notch spacing again | ECO pass 1 check, run r5 |
+| signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r5 in its ECO stage |
 
 Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b):
 
@@ -74,12 +72,12 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
 
 ## Open
 
-- The repaired design is not signed off: run r4 has to finish its route, ECO stage, final stage,
+- The repaired design is not signed off: run r5 has to finish its ECO stage, the final stage,
   `make signoff` and a `--record` sign-off that renews `runs/signoff.csv`, whose figures are release
   1.0's. Until then `signoff/pending` keeps run r2's hold, slew, clock-slew and record rows.
 - Gate simulation of the final netlist, equivalence and crossings have not run on the repaired
-  design (they need run r4's final database); run r3's synthesized netlist, before row D33, passed
-  12 of 12 gate-level runs.
+  design, which has no final netlist yet; run r3's synthesized netlist, before row D33, passed 12 of
+  12 gate-level runs.
 - `release_acked` measures entries whose writes were acknowledged long before; no test aims at an
   acknowledgement that retires in the very cycle in which an entry is written into the head, nor at
   runs of more than four entries between writes, credit stalls or device beats in its mix.
@@ -100,18 +98,14 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   gated leaf might need fewer; it has not been tried. Review rows
   D18 to D22 stay open until the run named beside each has passed.
 - The global-route stage's hold repair does not end on this database: it stalls on one scan hop
-  (`u_issue.enqueue_data[75]` SI in run r3, `u_devq.g_entry[6].side[27]` SI in run r4) and adds a
-  buffer an iteration, whatever the margin or the iteration cap. It is capped at 0.7% of the
-  instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r4); the cause
-  inside the repair is not found.
-- The ECO stage's route stops on DRT-1231 on unedited pins and goes on by its retry list, from the
-  edited database again, so each stop costs the attempt's time (run r4: 35 minutes, in its third
-  round). Every such pin so far is the D or SE pin of an SDFHx1 register of an entry array, on an
-  unchanged net; a probe of run r4's pin found no edited cell within 3 um of it and all its nets
-  wired. In a public version of the router's source the error is raised when a repair round takes a pin into a net
-  through the net's kept wires and none of the pin's access points lies inside the round's box; the
-  ECO route computes pin access again with the kept wires in place. Whether its access points
-  differ from the main route's for these pins has not been checked.
+  and adds a buffer an iteration, whatever the margin or the iteration cap. It is capped at 0.7% of
+  the instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r5); the
+  cause inside the repair is not found.
+- The ECO stage's incremental route stops on DRT-1231 (a pin without access point inside a router
+  worker's box) at the D or SE pin of an unedited SDFHx1 register of an entry array. The stop is the
+  same from run to run (run r5's first pass stopped at run r4's pin in the same round), and its cause
+  is not found. The stage then routes every net again from its guides, which ends but moves every
+  wire, so the next pass finds new hold and slew misses; the passes have not been seen to converge.
 - The global route's parasitics read long repeated gate-enable nets about 47 ps short of the
   extraction (run g1); the ECO stage repairs the drop with threshold swaps.
 - The cell count stays above the 50,000 of the requirements (55,557 synthesized at the lowest
