@@ -201,11 +201,16 @@ ECO_DRT_ITERATIONS ?= 64
 # pass: the same pins stopped the route in later passes again
 # (u_domain_state.domain[20].inverted[9] D in runs f4c and f4d,
 # u_devq.g_entry[9].address[19] D in f4d and f4e).
-ECO_ROUTE_ATTEMPTS ?= 2
+# Every pin that an attempt names goes on the list (run r5's second pass named
+# two before it stopped).
+ECO_ROUTE_ATTEMPTS ?= 5
 # From this attempt of a pass on, the ECO's route takes the wires off every
-# signal net and routes the block again from the kept guides (run r4 stopped on
-# DRT-1231 at a new pin in each of its first two attempts, 35 minutes apiece).
-ECO_FULL_ROUTE_ATTEMPT ?= 2
+# signal net and routes the block again from the kept guides. That ends (run
+# r5: 64 to 65 minutes), but it moves every wire, so the next pass finds new
+# hold and slew misses (run r5's first pass: 25 hold endpoints and 45 slew
+# pins), while a stop in round 0 costs about 6 minutes and one in round 2
+# about 26 (run r5).
+ECO_FULL_ROUTE_ATTEMPT ?= 5
 # A pass chooses its hold buffers and swaps before its clock moves and
 # re-route, which can leave new misses (run f4's first pass: hold -12.1 ps
 # on 74 endpoints before, -20.1 ps on 28 after). Each further pass starts
@@ -240,11 +245,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_ATTEMPT=$$attempt ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_REPORT=$(REPORTS)/eco.txt \
 					ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
 					[ $$phase = route ] || exit 1; \
-					pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-						$(LOGS)/5_4_eco$${pass}_$$phase$$attempt.log | head -n 1); \
-					[ -n "$$pin" ] || exit 1; \
-					echo "$${pin%/*}" >> $(RESULTS)/eco_route_retry.txt; \
-					echo "route: DRT-1231 on $$pin; $${pin%/*} goes on the retry list" >> $(REPORTS)/eco.txt; \
+					pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
+						$(LOGS)/5_4_eco$${pass}_$$phase$$attempt.log | sort -u); \
+					[ -n "$$pins" ] || exit 1; \
+					for pin in $$pins; do \
+						echo "$${pin%/*}" >> $(RESULTS)/eco_route_retry.txt; \
+						echo "route: DRT-1231 on $$pin; $${pin%/*} goes on the retry list" >> $(REPORTS)/eco.txt; \
+					done; \
 					attempt=$$((attempt + 1)); \
 					[ $$attempt -le $(ECO_ROUTE_ATTEMPTS) ] || { echo "ECO route: $(ECO_ROUTE_ATTEMPTS) attempts stopped on a pin without access point"; exit 1; }; \
 				done; \

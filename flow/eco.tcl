@@ -1021,9 +1021,10 @@ if {$phase eq "route"} {
   }
   puts $report "route: attempt with [llength $retry] instances' nets cleared as well ($cleared wires)"
 
-  # A second stop in a pass costs a whole attempt again (run r4: 35 minutes each, on a new pin each
-  # time). From attempt ECO_FULL_ROUTE_ATTEMPT of a pass on, every signal net loses its wires and
-  # keeps its guides, so the router routes the whole block again with one pin access of its own.
+  # Each stop costs the attempt's time (run r5: about 6 minutes in round 0, 26 in round 2). From
+  # attempt ECO_FULL_ROUTE_ATTEMPT of a pass on, every signal net loses its wires and keeps its
+  # guides, so the router routes the whole block again; that has ended every time (run r5), but it
+  # moves every wire, and the next pass finds new misses.
   set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
   if {$attempt >= $::env(ECO_FULL_ROUTE_ATTEMPT)} {
     set cleared_all 0
