@@ -211,6 +211,9 @@ ECO_ROUTE_ATTEMPTS ?= 5
 # pins), while a stop in round 0 costs about 6 minutes and one in round 2
 # about 26 (run r5).
 ECO_FULL_ROUTE_ATTEMPT ?= 5
+# Signal nets with more pins than this lose their wires in the ECO's route and
+# are routed again from their guides (flow/eco.tcl, large fan-out nets).
+ECO_CLEAR_FANOUT ?= 16
 # A pass chooses its hold buffers and swaps before its clock moves and
 # re-route, which can leave new misses (run f4's first pass: hold -12.1 ps
 # on 74 endpoints before, -20.1 ps on 28 after). Each further pass starts
@@ -227,7 +230,7 @@ ECO_FULL_ROUTE_ATTEMPT ?= 5
 ECO_PASSES ?= 5
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done FORCE
-	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_PASSES=$(ECO_PASSES))
+	$(call hash_inputs,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc $(SETTINGS) $(ECO_TCL),ECO=$(ECO) DRT_CORES=$(DRT_CORES) ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_CLEAR_FANOUT=$(ECO_CLEAR_FANOUT) ECO_PASSES=$(ECO_PASSES))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	rm -f $(REPORTS)/eco.txt
@@ -242,7 +245,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 			for phase in choose access apply clear route check; do \
 				attempt=1; \
 				until $(ORFS) NUM_CORES=$(DRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_ATTEMPT=$$attempt ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_REPORT=$(REPORTS)/eco.txt \
+					RUN_LOG_NAME_STEM=5_4_eco$${pass}_$$phase$$attempt ECO_PHASE=$$phase ECO_ATTEMPT=$$attempt ECO_FULL_ROUTE_ATTEMPT=$(ECO_FULL_ROUTE_ATTEMPT) ECO_CLEAR_FANOUT=$(ECO_CLEAR_FANOUT) ECO_REPORT=$(REPORTS)/eco.txt \
 					ECO_DRT_ITERATIONS=$(ECO_DRT_ITERATIONS); do \
 					[ $$phase = route ] || exit 1; \
 					pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \

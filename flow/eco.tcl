@@ -1039,6 +1039,29 @@ if {$phase eq "route"} {
     puts $report "route: attempt $attempt routes every net again from its guides ($cleared_all wires taken off)"
   }
 
+  # LARGE FAN-OUT NETS
+  # Every DRT-1231 stop of runs r4 and r5 (five registers) was at the D or SE pin of an entry-array
+  # register on a broadcast net of 31 to 43 pins, in the router's first round or a repair round. On
+  # a database with wires the router finds each net's pins in a worker's box through the net's kept
+  # wires, also in its first round, and a long broadcast net's wire passes over many of its own pins.
+  # These nets lose their wires and are routed again from their guides, so that no kept wire of
+  # theirs leads the router to a pin; they are about 3% of the signal nets (2,099 of about 69,600
+  # with more than 16 pins in run r5's second pass).
+  set clear_pins $::env(ECO_CLEAR_FANOUT)
+  set cleared_fanout 0
+  set fanout_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $clear_pins} { continue }
+    incr fanout_nets
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared_fanout
+    }
+  }
+  puts $report "route: $fanout_nets signal nets with more than $clear_pins pins, $cleared_fanout of their wires taken off"
+
   # VIOLATIONS LEFT BY THE ROUTE
   # The main route can end its rounds with a few violations that its repair kept meeting (two
   # spacings to the notch's blockage in run r4). The nets that its report names are routed again

@@ -138,3 +138,52 @@ points either. In a public version of the router, round 0 of a route on a databa
 box, as its repair rounds do, while the main route's round 0 finds them by their access points
 only; that is the one difference between the two routes that this record can name, and it is not
 shown to be the cause.
+
+Pass 2's full route was stopped in its third round (the make was stopped at 12:00), since a third
+pass could not end within the session, and the pass's edited database was used for probes of the
+incremental route.
+
+Probe: the retry list on pass 2's edited database
+=================================================
+
+The route phase ran again on pass 2's edited database with the nets of the three registers named so
+far cleared (``u_devq.g_entry[10].side[110]``, ``u_gate.g_entry[42].side[25]``,
+``u_devq.g_entry[53].side[38]``). Round 0 passed its first 40% with 613 violations and stopped on
+DRT-1231 at the SE pin of ``u_devq.g_entry[48].side[81]``, 9 minutes in.
+
+Every register named so far has its D or SE pin on a broadcast net of the entry array:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - stopping pin
+     - D net
+     - SE net
+   * - ``u_devq.g_entry[10].side[110]``
+     - D
+     - 43 pins
+     - 35 pins
+   * - ``u_gate.g_entry[42].side[25]``
+     - D
+     - 33 pins
+     - 31 pins
+   * - ``u_devq.g_entry[53].side[38]``
+     - SE
+     - 41 pins
+     - 41 pins
+   * - ``u_devq.g_entry[48].side[81]``
+     - SE
+     - 16 pins
+     - 38 pins
+
+Signal nets of pass 2's edited database by pins (clock nets apart): 66,100 with up to 8, 1,367 with
+9 to 16, 953 with 17 to 32, 1,043 with 33 to 64 and 103 with more.
+
+Probe: large fan-out nets cleared
+=================================
+
+The route phase of 2fe4d76 was given a step that takes the wires off every signal net with more
+than ``ECO_CLEAR_FANOUT`` pins (16 here) before the route, and ran on pass 2's edited database with
+an empty retry list. Round 0 ended without DRT-1231 (40,382 violations, 20 minutes with pin access
+and track assignment); the earlier attempts on this database stopped in round 0.

@@ -26,10 +26,13 @@ reset at the edge of a register read could acknowledge a partly loaded read word
 
 The repaired RTL (unchanged since 1c866b2) passes the sign-off's RTL checks (lock, design, bench,
 coverage, mutants) at 4c6036b, and CI at 88455f9. Its layout, run r5 (a clean clone of fd1d8aa, with
-the ECO stage of 2fe4d76), has passed every stage to the ECO stage, which is in its second pass: each
-pass's incremental route stops on DRT-1231 at an unedited register's pin, and the full reroute that
-follows moves every wire, so each pass leaves new hold and slew misses for the next. No final
-database, sign-off, power figure or hand-off view of the repaired design exists.
+the ECO stage of 2fe4d76), passed every stage up to the ECO stage and was stopped in the stage's
+second pass: each pass's incremental route stopped on DRT-1231 at an unedited register's pin, and
+the full reroute that followed moved every wire, so each pass left new hold and slew misses for the
+next. The ECO route now first takes the wires off every signal net with more than 16 pins (the
+stopping pins all lie on such broadcast nets); on pass 2's edited database that route passed the
+round in which the earlier attempts stopped. No final database, sign-off, power figure or hand-off
+view of the repaired design exists.
 
 ## Targets and results
 
@@ -101,11 +104,14 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   and adds a buffer an iteration, whatever the margin or the iteration cap. It is capped at 0.7% of
   the instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r5); the
   cause inside the repair is not found.
-- The ECO stage's incremental route stops on DRT-1231 (a pin without access point inside a router
-  worker's box) at the D or SE pin of an unedited SDFHx1 register of an entry array. The stop is the
-  same from run to run (run r5's first pass stopped at run r4's pin in the same round), and its cause
-  is not found. The stage then routes every net again from its guides, which ends but moves every
-  wire, so the next pass finds new hold and slew misses; the passes have not been seen to converge.
+- The ECO stage's incremental route stopped on DRT-1231 (a pin without access point inside a router
+  worker's box) at the D or SE pin of an unedited SDFHx1 register of an entry array, each on a
+  broadcast net of 31 to 43 pins. The stop is the same from run to run (run r5's first pass stopped
+  at run r4's pin in the same round). Neither the edits nor the kept wires move those pins' access
+  points (run r5's probes); the router's own cause is not found. The route now takes the wires off
+  every signal net with more than 16 pins first; a whole ECO pass with that step has not run yet.
+  After a stop, the retry list and, at the fifth attempt, a full reroute remain; the full reroute
+  moves every wire, so the next pass finds new hold and slew misses.
 - The global route's parasitics read long repeated gate-enable nets about 47 ps short of the
   extraction (run g1); the ECO stage repairs the drop with threshold swaps.
 - The cell count stays above the 50,000 of the requirements (55,557 synthesized at the lowest
