@@ -9,6 +9,11 @@ the detailed route had ended, and started again at c30aac8, which adds the ECO s
 clear phases (2fe4d76) and runs the project's scripts beside the sign-off; no stage before the ECO
 stage ran again.
 
+.. figure:: 023-r5-routed.png
+
+   Run r5 after the detailed route (``make picture PICTURE_DB=5_3_fillcell.odb``): macros blue,
+   flops orange, other cells green, pins red.
+
 Stages up to the detailed route
 ===============================
 

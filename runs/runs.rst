@@ -376,3 +376,15 @@ holds the nine macros' 8,467 um2. A dash means the run did not reach the stage t
      - 2 after detailed route (one M2 spacing to the notch blockage)
      - 23,104 after detailed route
      - Completion entries of acknowledged domains laid out (r4)
+   * - r5
+     - fd1d8aa; c30aac8 from the ECO stage
+     - the repaired RTL again on a new machine, ``make signoff SIGNOFF_ARGS=--record`` on a clean
+       clone; every stage to the detailed route gave run r4's figures; stopped in the ECO stage's
+       second pass
+     - +8.4 after ECO pass 1 (the stage's extraction)
+     - 0.0 after ECO pass 1
+     - -14.4 after ECO pass 1
+     - 0
+     - 2 after detailed route and after ECO pass 1 (the notch spacing)
+     - 23,104 after detailed route
+     - Repaired design laid out again (r5)

@@ -7,7 +7,7 @@ device. Completion entries are held back until every write of their ordering dom
 acknowledged or flushed, and are released in arrival order. The block is one flat level, `coniston`,
 in ASAP7 at 850 MHz with nine SRAM macros on an L-shaped outline.
 
-![Placement of run r3](runs/021-r3.png)
+![Run r5 after the detailed route](runs/023-r5-routed.png)
 
 The specification is in `doc/plan.rst` and `doc/interface.rst`, integration notes in
 `doc/integration.rst`, the review table in `doc/design_review.rst` and the ordering models in
