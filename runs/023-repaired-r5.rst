@@ -191,4 +191,9 @@ Probe: large fan-out nets cleared
 The route phase of 2fe4d76 was given a step that takes the wires off every signal net with more
 than ``ECO_CLEAR_FANOUT`` pins (16 here) before the route, and ran on pass 2's edited database with
 an empty retry list. Round 0 ended without DRT-1231 (40,382 violations, 20 minutes with pin access
-and track assignment); the earlier attempts on this database stopped in round 0.
+and track assignment), where the earlier attempts on this database had stopped; round 1 left 4,079
+violations, and round 2 stopped on DRT-1231 at 20%, 37 minutes in, at the SI pin of
+``u_domain_state.domain[57].inverted[1]``, on a net of 3 pins. That register's D and SE nets (48 and
+39 pins) were among the nets cleared. So the stop is not bound to the broadcast nets' own pins, and
+clearing them moved it from round 0 to round 2 on this database. A further attempt with that
+register's nets cleared as well started at 12:48 (below).

@@ -30,9 +30,9 @@ the ECO stage of 2fe4d76), passed every stage up to the ECO stage and was stoppe
 second pass: each pass's incremental route stopped on DRT-1231 at an unedited register's pin, and
 the full reroute that followed moved every wire, so each pass left new hold and slew misses for the
 next. The ECO route now first takes the wires off every signal net with more than 16 pins (the
-stopping pins all lie on such broadcast nets); on pass 2's edited database that route passed the
-round in which the earlier attempts stopped. No final database, sign-off, power figure or hand-off
-view of the repaired design exists.
+first four stopping pins lay on such broadcast nets); on pass 2's edited database that route passed
+round 0, where the earlier attempts stopped, and stopped in round 2 at a scan-in pin on a 3-pin net.
+No final database, sign-off, power figure or hand-off view of the repaired design exists.
 
 ## Targets and results
 
@@ -104,14 +104,17 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   and adds a buffer an iteration, whatever the margin or the iteration cap. It is capped at 0.7% of
   the instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r5); the
   cause inside the repair is not found.
-- The ECO stage's incremental route stopped on DRT-1231 (a pin without access point inside a router
-  worker's box) at the D or SE pin of an unedited SDFHx1 register of an entry array, each on a
-  broadcast net of 31 to 43 pins. The stop is the same from run to run (run r5's first pass stopped
-  at run r4's pin in the same round). Neither the edits nor the kept wires move those pins' access
-  points (run r5's probes); the router's own cause is not found. The route now takes the wires off
-  every signal net with more than 16 pins first; a whole ECO pass with that step has not run yet.
-  After a stop, the retry list and, at the fifth attempt, a full reroute remain; the full reroute
-  moves every wire, so the next pass finds new hold and slew misses.
+- The ECO stage's incremental route stops on DRT-1231 (a pin without access point inside a router
+  worker's box) at pins of unedited SDFHx1 registers: four D or SE pins on broadcast nets of 31 to
+  43 pins, and, once those nets were routed again, a scan-in pin on a 3-pin net. The stop is the
+  same from run to run (run r5's first pass stopped at run r4's pin in the same round). Neither the
+  edits nor the kept wires move those pins' access points (run r5's probes); the router's own cause
+  is not found. The route takes the wires off every signal net with more than 16 pins first, puts
+  every named pin's register on a retry list after a stop, and routes every net again at the fifth
+  attempt of a pass; the full reroute moves every wire, so the next pass finds new hold and slew
+  misses. A whole ECO stage with these steps has not run. Repairing hold and slew before the main
+  detailed route, so that the routed ECO needs only threshold swaps (which change no wire), would
+  avoid the ECO route; the global-route hold repair's stall (below) stands in the way.
 - The global route's parasitics read long repeated gate-enable nets about 47 ps short of the
   extraction (run g1); the ECO stage repairs the drop with threshold swaps.
 - The cell count stays above the 50,000 of the requirements (55,557 synthesized at the lowest
