@@ -1040,13 +1040,14 @@ if {$phase eq "route"} {
   }
 
   # LARGE FAN-OUT NETS
-  # Every DRT-1231 stop of runs r4 and r5 (five registers) was at the D or SE pin of an entry-array
-  # register on a broadcast net of 31 to 43 pins, in the router's first round or a repair round. On
-  # a database with wires the router finds each net's pins in a worker's box through the net's kept
-  # wires, also in its first round, and a long broadcast net's wire passes over many of its own pins.
-  # These nets lose their wires and are routed again from their guides, so that no kept wire of
-  # theirs leads the router to a pin; they are about 3% of the signal nets (2,099 of about 69,600
-  # with more than 16 pins in run r5's second pass).
+  # The first DRT-1231 stops of runs r4 and r5 were at D or SE pins of entry-array registers; the
+  # four measured lie on broadcast nets of 33 to 43 pins. On a database with wires the router finds
+  # each net's pins in a worker's box through the net's kept wires, also in its first round, and a
+  # long broadcast net's wire passes over many of its own pins. These nets lose their wires and are
+  # routed again from their guides; they are about 3% of the signal nets (2,099 of about 69,600 with
+  # more than 16 pins in run r5's second pass). On that pass's edited database this let the first
+  # round end, where two attempts had stopped, but the route then stopped in round 2 at a scan-in
+  # pin on a 3-pin net, so it narrows the stops without ending them.
   set clear_pins $::env(ECO_CLEAR_FANOUT)
   set cleared_fanout 0
   set fanout_nets 0

@@ -156,7 +156,7 @@ far cleared (``u_devq.g_entry[10].side[110]``, ``u_gate.g_entry[42].side[25]``,
 ``u_devq.g_entry[53].side[38]``). Round 0 passed its first 40% with 613 violations and stopped on
 DRT-1231 at the SE pin of ``u_devq.g_entry[48].side[81]``, 9 minutes in.
 
-Every register named so far has its D or SE pin on a broadcast net of the entry array:
+Each of these registers has its stopping pin (D or SE) on a broadcast net of the entry array:
 
 .. list-table::
    :header-rows: 1

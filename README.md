@@ -105,7 +105,7 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
   the instances in buffers, and the ECO stage mends what is left (-15.9 ps at FF in run r5); the
   cause inside the repair is not found.
 - The ECO stage's incremental route stops on DRT-1231 (a pin without access point inside a router
-  worker's box) at pins of unedited SDFHx1 registers: four D or SE pins on broadcast nets of 31 to
+  worker's box) at pins of unedited SDFHx1 registers: four D or SE pins on broadcast nets of 33 to
   43 pins, and, once those nets were routed again, a scan-in pin on a 3-pin net. The stop is the
   same from run to run (run r5's first pass stopped at run r4's pin in the same round). Neither the
   edits nor the kept wires move those pins' access points (run r5's probes); the router's own cause
