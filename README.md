@@ -57,7 +57,7 @@ the end of the detailed route it gave run r4's figures again.
 | detailed route | no violations | 2 left at the round cap (46,734 after round 0; both one M2 spacing to the notch's obstruction on `net2032`, routed again by the ECO stage), 1 h 08 min at 12 threads | detailed route, run r5 |
 | routed setup and hold before the ECO (the stage's own extraction, SS and FF) | repaired by the ECO stage | setup -19.1 ps (TNS -150.7), +12.2 ps after 178 threshold swaps; hold -28.5 ps, 764 endpoints under 8 ps | ECO pass 1, run r5 |
 | after the ECO stage's first pass (790 hold buffers; its route done in full after a DRT-1231 stop) | no negative slack, no slew miss | setup +8.4 ps; hold -14.4 ps on 25 endpoints; 45 pins over their slew limit (12 register clock pins over 65 ps at SS); the router's notch spacing again | ECO pass 1 check, run r5 |
-| signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r5 in its ECO stage |
+| signed-off timing, slew, DRC, LVS, IR drop, power, gate simulation, equivalence | SIGNOFF PASS | not yet run on the repaired design | run r5, stopped in its ECO stage |
 
 Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b):
 
