@@ -196,4 +196,23 @@ violations, and round 2 stopped on DRT-1231 at 20%, 37 minutes in, at the SI pin
 ``u_domain_state.domain[57].inverted[1]``, on a net of 3 pins. That register's D and SE nets (48 and
 39 pins) were among the nets cleared. So the stop is not bound to the broadcast nets' own pins, and
 clearing them moved it from round 0 to round 2 on this database. A further attempt with that
-register's nets cleared as well started at 12:48 (below).
+register's nets cleared as well gave the same rounds 0 and 1 (4,079 violations after round 1) and
+stopped in round 2 again, 44 minutes in, at the SI pin of ``u_tracker1.acked[22]``, a register of
+another unit. Each stop in round 2 costs about 40 minutes and names a new pin, so the retry list
+alone does not bound the ECO route's time.
+
+What failed or went unchecked
+=============================
+
+- The ECO stage did not end: pass 2's full route was stopped at 12:00, and no final stage,
+  ``make signoff``, sign-off with ``--record``, gate simulation of the final netlist, equivalence,
+  crossing check, power figure or hand-off view ran on the repaired design.
+- The router's cause for DRT-1231 in the ECO route is not found. The access-point comparison
+  (access and clear phases) found moved points on 49 and 2 pins, none of them a stopping pin; the
+  large fan-out clearing ended the round-0 stops on one database only; the retry list names a new
+  pin at each stop.
+- Whole ECO stages with the retry of every named pin (d97eb47) and the large fan-out clearing
+  (2e55a88) have not run; only the probes above ran them, on pass 2's edited database.
+- The ECO pass's full reroute left 25 hold endpoints (-14.4 ps) and 45 slew pins for the next pass;
+  whether passes with full reroutes converge is not known.
+- The main route's notch spacing on ``net2032`` came back after the ECO's full reroute.

@@ -25,14 +25,19 @@ in five clocks (D31); a stale path tag held the head for a later, unrelated writ
 reset at the edge of a register read could acknowledge a partly loaded read word (D26).
 
 The repaired RTL (unchanged since 1c866b2) passes the sign-off's RTL checks (lock, design, bench,
-coverage, mutants) at 4c6036b, and CI at 88455f9. Its layout, run r5 (a clean clone of fd1d8aa, with
+coverage, mutants) at 4c6036b, and CI at 69ec2d9. Its layout, run r5 (a clean clone of fd1d8aa, with
 the ECO stage of 2fe4d76), passed every stage up to the ECO stage and was stopped in the stage's
 second pass: each pass's incremental route stopped on DRT-1231 at an unedited register's pin, and
 the full reroute that followed moved every wire, so each pass left new hold and slew misses for the
 next. The ECO route now first takes the wires off every signal net with more than 16 pins (the
 first four stopping pins lay on such broadcast nets); on pass 2's edited database that route passed
-round 0, where the earlier attempts stopped, and stopped in round 2 at a scan-in pin on a 3-pin net.
+round 0, where the earlier attempts stopped, and stopped in round 2 at a scan-in pin on a 3-pin net,
+and again, with that register cleared, at another register's scan-in pin.
 No final database, sign-off, power figure or hand-off view of the repaired design exists.
+
+CI: `.ci/run` on a clean clone of 69ec2d9 passed 15 of 15 steps in about 27 minutes (`CI_CORES=2`,
+`CI_SIGNOFF_JOBS=1`, beside an ECO route probe). Later commits change documents and run records
+only.
 
 ## Targets and results
 
