@@ -68,10 +68,11 @@ the design from its first command in a session):
 A probe before the run, on run r5's placed database with three buffers resized and pin access run in
 two sessions, changed the points of the resized cells' pins only. In the ECO pass (below) the clear
 phase found 49 pins with another point, on 48 nets; 42 of those nets had lost their wires to the
-edits already, and 6 had kept them. These 6 are the kind of net on which run r4's route stopped.
+edits already, and 6 had kept them; those 6 are what the step is for. The route still stopped
+(below).
 
-A second route attempt in a pass, after a DRT-1231 stop, now routes every net again from its
-guides (``ECO_FULL_ROUTE_ATTEMPT``, 2), so a stop costs at most one attempt.
+In run r5 a second route attempt in a pass, after a DRT-1231 stop, routed every net again from its
+guides (``ECO_FULL_ROUTE_ATTEMPT`` 2; from d97eb47 on, the fifth attempt does so).
 
 ECO stage, pass 1
 =================
@@ -91,10 +92,10 @@ The phases before the route took 4 minutes each (choose, access, apply, clear).
 
 The route's first attempt read 7,540 violations after round 0 (10 minutes) and 820 after round 1,
 and stopped on DRT-1231 in round 2, 26 minutes in, at the D pin of ``u_devq.g_entry[10].side[110]``:
-the same pin, in the same round, as run r4's first attempt. That register and its nets were not
-among those whose access point changed, so the changed access points are not the cause of this
-stop, and the cause is still not found. The second attempt took the wires off all 70,771 signal
-nets and routed the block again from the guides. It read::
+the same pin, in the same round, as run r4's first attempt. All five nets of that register still
+had their wires in the second attempt (the retry list took off 5), so the clear phase had found no
+moved access point on them, and the cause is still not found. The second attempt took the wires off
+all 70,771 routed nets (clock nets included) and routed the block again from the guides. It read::
 
   48,505  8,714  6,920  488  142  108  60  34  29  29  13  6  6  2 ... 2
 
@@ -105,8 +106,8 @@ reported twice, now at (160.367, 108.072) um. The check phase read::
   register clock pins over 65 ps at the slow corner: 12 (worst 65.6 ps); data pins over the slew limit: 33
   endpoints left with negative slack: setup 0, hold 25
 
-The full route moved the wires of every net, so the hold and slew repairs chosen on the first route's
-wires no longer held everywhere, and a second pass began.
+The full route moved every wire; the new misses are read as that move's effect, which was not
+checked path by path. A second pass began.
 
 ECO stage, pass 2
 =================
@@ -125,9 +126,9 @@ From the stage's report::
          wires taken off
 
 The incremental route stopped on DRT-1231 in round 0, at 10 to 20% of it and 6 minutes in, at two
-more unedited registers: the D pin of ``u_gate.g_entry[42].side[25]`` and the SE pin of
-``u_devq.g_entry[53].side[38]``. The second attempt routes every net again from the guides; it read 49,238 violations after round
-0.
+more registers: the D pin of ``u_gate.g_entry[42].side[25]`` and the SE pin of
+``u_devq.g_entry[53].side[38]``. The second attempt routed every net again from the guides and read
+49,238 violations after round 0 and 8,807 after round 1.
 
 Pin access with and without wires
 =================================
