@@ -80,9 +80,10 @@ Rate tests of the completion gate and the device queue (sign-off bench, 4c6036b)
 
 ## Open
 
-- The repaired design is not signed off: run r5 has to finish its ECO stage, the final stage,
-  `make signoff` and a `--record` sign-off that renews `runs/signoff.csv`, whose figures are release
-  1.0's. Until then `signoff/pending` keeps run r2's hold, slew, clock-slew and record rows.
+- The repaired design is not signed off: a run has to pass the ECO stage (run r5 stopped in it),
+  the final stage, `make signoff` and a `--record` sign-off that renews `runs/signoff.csv`, whose
+  figures are release 1.0's. Until then `signoff/pending` keeps run r2's hold, slew, clock-slew and
+  record rows.
 - Gate simulation of the final netlist, equivalence and crossings have not run on the repaired
   design, which has no final netlist yet; run r3's synthesized netlist, before row D33, passed 12 of
   12 gate-level runs.
