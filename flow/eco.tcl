@@ -1,4 +1,4 @@
-# ECO on the routed database, in four sessions (ECO_PHASE), run once for each pass:
+# ECO on the routed database, in six sessions (ECO_PHASE), run once for each pass:
 #   choose  reads the pass's input (the router's filled database in the first
 #           pass, the previous pass's result after it), extracts it, and chooses the
 #           threshold swaps and the hold endpoints that need a buffer;

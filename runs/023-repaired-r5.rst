@@ -145,9 +145,9 @@ box, as its repair rounds do, while the main route's round 0 finds them by their
 only; that is the one difference between the two routes that this record can name, and it is not
 shown to be the cause.
 
-Pass 2's full route was stopped in its third round (the make was stopped at 12:00), since a third
-pass could not end within the session, and the pass's edited database was used for probes of the
-incremental route.
+The make was stopped at 12:00, in the third round of pass 2's full route: a third pass would have
+needed another stopped incremental attempt and a full reroute, about an hour and a half, with new
+misses likely again. Pass 2's edited database was used for probes of the incremental route instead.
 
 Probe: the retry list on pass 2's edited database
 =================================================
