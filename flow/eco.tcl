@@ -1,19 +1,19 @@
-# ECO on the routed database, in six sessions (ECO_PHASE), run once for each pass:
+# ECO on the routed database, in six sessions (ECO_PHASE), run in this order once for each pass:
 #   choose  reads the pass's input (the router's filled database in the first
 #           pass, the previous pass's result after it), extracts it, and chooses the
 #           threshold swaps and the hold endpoints that need a buffer;
-#   apply   reads the same database afresh, makes the swaps, inserts the hold
-#           buffers, legalizes, takes the wires off the changed nets, routes
-#           them globally and writes 5_4_eco_edit.odb;
 #   access  reads the same database without its fillers, computes the router's
 #           pin access points as the route that made it had them, and writes them
 #           to eco_access.txt;
+#   apply   reads the same database afresh, makes the swaps, inserts the hold
+#           buffers, legalizes, takes the wires off the changed nets, routes
+#           them globally and writes 5_4_eco_edit.odb;
 #   clear   reads 5_4_eco_edit.odb, computes the access points again and takes
 #           the wires off every net with a pin whose access point changed
 #           (below), and writes 5_4_eco_edit.odb back;
-#   route   routes 5_4_eco_edit.odb in detail and writes 5_route.odb; the
-#           Makefile runs it again while it stops on a pin without access
-#           point (below);
+#   route   routes 5_4_eco_edit.odb in detail, after taking the wires off the
+#           large fan-out nets (below), and writes 5_route.odb; the Makefile
+#           runs it again while it stops on a pin without access point (below);
 #   check   extracts 5_route.odb and reports what is left.
 # Extraction is kept out of the session that routes: on the flow's small
 # example block, detailed_route after extract_parasitics in one session
