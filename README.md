@@ -36,8 +36,8 @@ and again, with that register cleared, at another register's scan-in pin.
 No final database, sign-off, power figure or hand-off view of the repaired design exists.
 
 CI: `.ci/run` on a clean clone of 69ec2d9 passed 15 of 15 steps in about 27 minutes (`CI_CORES=2`,
-`CI_SIGNOFF_JOBS=1`, beside an ECO route probe). Later commits change documents and run records
-only.
+`CI_SIGNOFF_JOBS=1`, beside an ECO route probe). Later commits change documents, run records and
+comments of the ECO script only.
 
 ## Targets and results
 
